@@ -11,6 +11,35 @@ extract_parasitics -for_timing -ext_model_file $rcx_rules
 # whole layers, so that the top can route between the M6 supply straps
 if {$corner eq "SS"} {
   write_abstract_lef $results/$design.lef
+
+  # the merged M5 blockages reach over the pins, whose strip holds no other
+  # wire of the partition (see the floorplan), so they are cut back to its top
+  set strip [format %.3f $pin_strip]
+  set channel [open $results/$design.lef]
+  set lines [split [read $channel] "\n"]
+  close $channel
+  set in_blockage 0
+  set layer ""
+  set kept {}
+  foreach line $lines {
+    if {[regexp {^\s*OBS\s*$} $line]} {
+      set in_blockage 1
+    }
+    if {$in_blockage && [regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
+    }
+    if {$in_blockage && $layer eq "M5" && [regexp {^(\s*RECT\s+)(\S+) (\S+) (\S+) (\S+)(\s*;.*)$} $line -> head x0 y0 x1 y1 tail]} {
+      if {$y1 <= $strip} {
+        continue
+      }
+      if {$y0 < $strip} {
+        set line "$head$x0 $strip $x1 $y1$tail"
+      }
+    }
+    lappend kept $line
+  }
+  set channel [open $results/$design.lef w]
+  puts -nonewline $channel [join $kept "\n"]
+  close $channel
 }
 set view ${design}_[string tolower $corner]
 write_timing_model -library_name $view -cell_name $design $results/$view.lib

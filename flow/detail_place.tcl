@@ -5,14 +5,23 @@ load_stage 5_stitch
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
 # repair
-# slew, capacitance and fan-out first, which also gives scan_en its tree,
-# then setup under ideal clocks. setup repair can leave long wires on the
-# buffers it inserts, so the electrical repair runs once more after it.
 # every port that switches meets a buffer first, which also gives hold
-# repair at an input one net to pad for all of its registers
+# repair at an input one net to pad for all of its registers. then slew,
+# capacitance and fan-out, and setup under ideal clocks. setup repair can
+# leave long wires on the buffers it inserts, so the electrical repair runs
+# once more after it.
+# the test ports are held constant in func, and neither buffer_ports nor
+# repair_design would touch their long nets, so the case analysis is lifted
+# until their trees are built.
+if {[info exists case_ports]} {
+  unset_case_analysis [get_ports $case_ports]
+}
 buffer_ports
 estimate_parasitics -placement
 repair_design
+if {[info exists case_ports]} {
+  set_case_analysis 0 [get_ports $case_ports]
+}
 repair_timing -setup
 repair_design
 global_connect

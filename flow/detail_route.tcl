@@ -11,7 +11,7 @@ proc route {} {
 }
 
 proc report_corners {} {
-  foreach corner {slow fast} {
+  foreach corner {slow typical fast} {
     puts "$corner: setup [format %.1f [sta::worst_slack -max -corner $corner]] ps, hold [format %.1f [sta::worst_slack -min -corner $corner]] ps"
   }
 }
@@ -23,7 +23,7 @@ report_corners
 # hold on the extracted wires
 # where the routed wires read hold under the margin, the short paths are
 # padded on the extracted wires and only the touched nets are routed again
-if {[sta::worst_slack -min -corner fast] < $hold_margin} {
+if {[sta::worst_slack -min] < $hold_margin} {
   global_route -start_incremental
   unset_dont_use $hold_cells
   repair_timing -hold -hold_margin $hold_margin

@@ -20,7 +20,7 @@ global_route -allow_congestion -congestion_report_file $results/reports/congesti
 set messages [utl::redirectStringEnd]
 puts -nonewline $messages
 estimate_parasitics -global_routing
-foreach corner {slow fast} {
+foreach corner {slow typical fast} {
   puts "$corner: setup [format %.1f [sta::worst_slack -max -corner $corner]] ps, hold [format %.1f [sta::worst_slack -min -corner $corner]] ps"
 }
 
@@ -40,7 +40,7 @@ set overflow [route_overflow $messages]
 puts "overflow: $overflow tracks"
 
 estimate_parasitics -global_routing
-foreach corner {slow fast} {
+foreach corner {slow typical fast} {
   puts "$corner: setup [format %.1f [sta::worst_slack -max -corner $corner]] ps, hold [format %.1f [sta::worst_slack -min -corner $corner]] ps"
 }
 

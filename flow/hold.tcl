@@ -17,7 +17,7 @@ detailed_placement
 check_placement -verbose
 
 estimate_parasitics -placement
-foreach corner {slow fast} {
+foreach corner {slow typical fast} {
   puts "$corner: setup [format %.1f [sta::worst_slack -max -corner $corner]] ps, hold [format %.1f [sta::worst_slack -min -corner $corner]] ps"
 }
 check_supplies

@@ -137,6 +137,42 @@ set_io_pin_constraint -pin_names [port_names {rst_n epoch_tick scan_*}] \
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 3 -min_distance_in_tracks \
   -exclude left:* -exclude right:* -exclude top:*
 
+# pin strip
+# the abstract merges every M5 shape near the edge, the pins' own wires
+# included, into blockages that cover the pins, and the top's landings then
+# break M5 spacing. so the partition keeps its M5 wires off the strip between
+# the pins, and the abstract leaves the strip open.
+set block [ord::get_db_block]
+set m5 [[ord::get_db_tech] findLayer M5]
+set clearance [ord::microns_to_dbu $pin_clearance]
+set pin_spans {}
+foreach port [$block getBTerms] {
+  foreach bpin [$port getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[$box getTechLayer] eq $m5} {
+        lappend pin_spans [list [$box xMin] [$box xMax]]
+      }
+    }
+  }
+}
+set strip_top [expr {[[$block getDieArea] yMin] + [ord::microns_to_dbu $pin_strip]}]
+set gap_start [[$block getDieArea] xMin]
+set gaps {}
+foreach span [lsort -integer -index 0 $pin_spans] {
+  lassign $span pin_left pin_right
+  if {$pin_left - $clearance > $gap_start} {
+    lappend gaps $gap_start [expr {$pin_left - $clearance}]
+  }
+  set gap_start [expr {$pin_right + $clearance}]
+}
+lappend gaps $gap_start [[$block getDieArea] xMax]
+# a blockage counts as a wire of the layer's least width, since a wide one
+# would ask the pins beside it for wide-metal spacing
+foreach {left right} $gaps {
+  set blockage [odb::dbObstruction_create $block $m5 $left [[$block getDieArea] yMin] $right $strip_top]
+  $blockage setEffectiveWidth [$m5 getWidth]
+}
+
 # taps
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x $macro_halo -halo_width_y $macro_halo

@@ -51,6 +51,10 @@ set utilization 0.52
 set aspect_ratio 1.5
 set site asap7sc7p5t
 set core_margin 1.08
+# the strip along the south edge that holds the pins, kept free of the
+# partition's own M5 wires between them
+set pin_strip 0.3
+set pin_clearance 0.048
 set macro_halo 2.0
 set state_channel 14.0
 set min_routing_layer M2

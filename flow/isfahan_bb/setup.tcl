@@ -70,6 +70,9 @@ set tap_distance 25
 set lfsr_pattern *u_lfsr_store*
 set buffer_pattern *u_merger*
 
+# test ports that the func constraints hold constant
+set case_ports {scan_en scan_mode}
+
 # scan
 # the partitions' chains pass straight through; the top's own are 32 to 35 on clk_core and 36 on clk_adc
 set scan_enable scan_en
@@ -97,9 +100,10 @@ set clock_root_buffer BUFx12_ASAP7_75t_L
 set max_skew 30.0
 
 # hold
-# the SDC's 8 ps of uncertainty is the top's whole margin, because each
-# ps more costs about 230 hold buffers against the cell budget
-set hold_margin 0.0
+# 4 ps beyond the SDC's 8 ps of uncertainty at every corner. with no margin
+# the sign-off run read hold 5 to 8 ps short at SS and TT, whose extraction
+# differs from the flow's.
+set hold_margin 4.0
 # the global routes read hold on the top's long clock wires 30 ps and more
 # worse than extraction does, so hold is padded there only where it misses by
 # over 10 ps, and closed on the extracted wires after detailed routing

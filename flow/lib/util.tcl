@@ -24,14 +24,14 @@ proc read_constraints {sdc} {
   }
 }
 
-# SS and FF in one session, for hold repair and the steps after it
+# SS, TT and FF in one session, for hold repair and the steps after it
 proc read_corner_libraries {} {
-  define_corners slow fast
+  define_corners slow typical fast
   read_lef $::tech_lef
   foreach lef $::cell_lefs {
     read_lef $lef
   }
-  foreach corner {slow fast} liberty {SS FF} {
+  foreach corner {slow typical fast} liberty {SS TT FF} {
     foreach lib [corner_liberty $liberty] {
       read_liberty -corner $corner $lib
     }
