@@ -60,3 +60,12 @@ equiv_job = printf '%s\n' \
   "budget_wall_s: $(EQUIV_BUDGET_S)" \
   "report_json: report.json" \
   "log_file: eqcheck.log"
+
+# simulation
+# four states, every register starting unknown. netlists run without their
+# cells' timing. a run that outlasts the timeout fails.
+SIM_SEED ?= 1
+SIM_TIMEOUT_S ?= 600
+sim_run = timeout $(SIM_TIMEOUT_S) $(SIM) sim --timescale 1ns/1ps --threads $(THREADS) --seed $(SIM_SEED) \
+  --top $(1) -f $(2)
+sim_netlist_run = $(call sim_run,$(1),$(2)) -nospecify
