@@ -24,34 +24,141 @@ module dump_merger (
 
   localparam [63:0] RESET_NOTICE = 64'hF000_0000_0000_0000;
 
+  // A host cut off in mid-packet by the reset takes notices as payload until it
+  // meets one as a header, so one notice is sent for each word of a dump.
+  localparam [2:0] NOTICES = 3'd4;
+
   reg reset_q;
 
   always @(posedge clk_core)
     reset_q <= reset;
 
-  // band staging
+  // band inputs
+  // A lane can dump again 33 cycles after its last dump, at the first sample of
+  // the next slot, so a band's three dumps must leave their lanes while the
+  // other bands are moved. Refill requests and read responses are therefore
+  // taken off the link as they arrive, and dumps alone use the input queue and
+  // the staging register.
+  localparam QUEUE_WORDS = 2;
+
   wire [3:0]      stage_full;
   wire [4*2-1:0]  stage_length;
-  wire [3:0]      stage_response;
   wire [4*64-1:0] stage_word;
   wire [4:0]      grant;
   reg  [1:0]      mover_index;
+  wire [3:0]      band_response_head;
+  wire [3:0]      band_response_value;
+  wire [4*64-1:0] band_response_word;
 
   genvar i;
+  genvar k;
   generate
     for (i = 0; i < 4; i = i + 1) begin : band
+      wire [63:0] link_word = dump_data[i*64 +: 64];
+
+      // input queue
+      wire [QUEUE_WORDS*64-1:0] queue_words;
+      reg  [2:0]                queue_count;
+      reg                       queue_ready;
+      wire                      stage_ready;
+      wire                      queue_push;
+      wire                      queue_pop = (queue_count != 3'd0) & stage_ready;
+      wire [2:0]                queue_kept = queue_count - {2'd0, queue_pop};
+      wire [2:0]                queue_count_next = queue_kept + {2'd0, queue_push};
+
+      assign dump_ready[i] = queue_ready;
+
+      // link framing
+      reg  [1:0] link_left;
+      reg        link_response;
+      wire       accept = dump_valid[i] & queue_ready;
+      wire       header = accept & (link_left == 2'd0);
+      wire       refill_request = header & (link_word[63:60] == 4'hE);
+      wire       response_head = header & (link_word[63:60] == 4'h2);
+      wire       response_value = accept & link_response;
+
+      assign queue_push = accept & ~refill_request & ~response_head & ~response_value;
+      assign band_response_head[i] = response_head;
+      assign band_response_value[i] = response_value;
+      assign band_response_word[i*64 +: 64] = link_word & {64{response_head | response_value}};
+
+      always @(posedge clk_core) begin
+        if (reset_q) begin
+          link_left <= 2'd0;
+          link_response <= 1'b0;
+        end else if (header) begin
+          link_left <= (link_word[59:58] != 2'd0) ? 2'd3 : link_word[57:56];
+          link_response <= response_head;
+        end else if (accept) begin
+          link_left <= link_left - 2'd1;
+          link_response <= 1'b0;
+        end
+      end
+
+      always @(posedge clk_core) begin
+        if (reset_q) begin
+          queue_count <= 3'd0;
+          queue_ready <= 1'b0;
+        end else begin
+          queue_count <= queue_count_next;
+          queue_ready <= queue_count_next != QUEUE_WORDS;
+        end
+      end
+
+      for (k = 0; k < QUEUE_WORDS; k = k + 1) begin : entry
+        wire        entry_clk;
+        wire        shift = queue_pop & (k + 1 < queue_count);
+        wire [63:0] above;
+        reg  [63:0] word;
+
+        if (k < QUEUE_WORDS - 1) begin : middle
+          assign above = queue_words[(k+1)*64 +: 64];
+        end else begin : last
+          assign above = link_word;
+        end
+
+        clock_gate u_gate (
+          .clk        (clk_core),
+          .enable     (shift | (queue_push & (queue_kept == k))),
+          .test_enable(scan_en),
+          .gated_clk  (entry_clk)
+        );
+
+        always @(posedge entry_clk)
+          word <= shift ? above : link_word;
+
+        assign queue_words[k*64 +: 64] = word;
+      end
+
+      // refill requests go straight to the code server
+      reg        request_flag;
+      reg [16:0] request_fields;
+
+      always @(posedge clk_core) begin
+        if (reset_q)
+          request_flag <= 1'b0;
+        else
+          request_flag <= refill_request;
+      end
+
+      always @(posedge clk_core) begin
+        if (refill_request)
+          request_fields <= {link_word[53:48], link_word[47:46], link_word[8:0]};
+      end
+
+      assign request_valid[i] = request_flag;
+      assign request[i*17 +: 17] = request_fields;
+
+      // staging register, which sees dumps only
       dump_stage u_stage (
         .clk_core       (clk_core),
         .reset          (reset_q),
         .scan_en        (scan_en),
-        .dump_data      (dump_data[i*64 +: 64]),
-        .dump_valid     (dump_valid[i]),
-        .dump_ready     (dump_ready[i]),
-        .request_valid  (request_valid[i]),
-        .request        (request[i*17 +: 17]),
+        .dump_data      (queue_words[63:0]),
+        .dump_valid     (queue_count != 3'd0),
+        .dump_ready     (stage_ready),
         .packet_full    (stage_full[i]),
         .packet_length  (stage_length[i*2 +: 2]),
-        .packet_response(stage_response[i]),
         .grant          (grant[i]),
         .read_index     (mover_index),
         .read_word      (stage_word[i*64 +: 64])
@@ -59,30 +166,39 @@ module dump_merger (
     end
   endgenerate
 
-  // top read response staging, one read is outstanding at a time
-  reg        response_full;
-  reg [63:0] response_header;
-  reg [63:0] response_word;
-  wire       response_valid = register_response_valid | profile_response_valid;
+  // read response staging, from the top or a band, one read is outstanding at a time
+  reg         response_full;
+  reg  [63:0] response_header;
+  reg  [63:0] response_word;
+  wire        top_response = register_response_valid | profile_response_valid;
+  wire        band_head = |band_response_head;
+  wire        band_value = |band_response_value;
+  wire [1:0]  band_index = {band_response_head[3] | band_response_head[2],
+                            band_response_head[3] | band_response_head[1]};
+  wire [63:0] band_word = band_response_word[0*64 +: 64] | band_response_word[1*64 +: 64] |
+                          band_response_word[2*64 +: 64] | band_response_word[3*64 +: 64];
 
   always @(posedge clk_core) begin
     if (reset_q)
       response_full <= 1'b0;
-    else if (response_valid)
+    else if (top_response | band_value)
       response_full <= 1'b1;
     else if (grant[4])
       response_full <= 1'b0;
   end
 
   always @(posedge clk_core) begin
-    if (response_valid) begin
-      if (profile_response_valid) begin
-        response_header <= {4'h3, 4'h1, 48'd0, profile_response_address};
-        response_word <= profile_response_value;
-      end else begin
-        response_header <= {4'h3, 4'h1, 48'd0, register_response_address};
-        response_word <= register_response_value;
-      end
+    if (profile_response_valid) begin
+      response_header <= {4'h3, 4'h1, 48'd0, profile_response_address};
+      response_word <= profile_response_value;
+    end else if (register_response_valid) begin
+      response_header <= {4'h3, 4'h1, 48'd0, register_response_address};
+      response_word <= register_response_value;
+    end else begin
+      if (band_head)
+        response_header <= {band_word[63:56], band_index, band_word[53:0]};
+      if (band_value)
+        response_word <= band_word;
     end
   end
 
@@ -91,12 +207,12 @@ module dump_merger (
   reg [8:0] write_pointer;
   reg [8:0] read_pointer;
 
-  // arbitration, whole packets in round-robin order
-  wire [4:0]     source_full = {response_full, stage_full};
+  // arbitration, whole packets in round-robin order among the bands, and the
+  // read response once no dump is staged
   wire [8*2-1:0] source_length = {6'd0, 2'd1, stage_length};
-  wire [7:0]     source_droppable = {4'b0000, ~stage_response};
+  wire [7:0]     source_droppable = {4'b0000, 4'b1111};
   wire           buffer_short = used > 9'd252;
-  wire [7:0]     eligible = {3'b000, source_full};
+  wire [7:0]     eligible = {3'b000, response_full & ~(|stage_full), stage_full};
 
   reg  [2:0] round_pointer;
   reg  [2:0] chosen;
@@ -137,9 +253,9 @@ module dump_merger (
   // output queue and reads
   reg  [2:0] out_count;
   reg  [1:0] read_pipe;
-  reg        notice_pending;
+  reg  [2:0] notices_left;
   wire [1:0] in_flight = {1'b0, read_pipe[0]} + {1'b0, read_pipe[1]};
-  wire       read_issue = ~mover_busy & ~notice_pending & (write_pointer != read_pointer) &
+  wire       read_issue = ~mover_busy & (notices_left == 3'd0) & (write_pointer != read_pointer) &
                           ({1'b0, out_count} + {1'b0, in_flight} <= 4'd3);
 
   always @(posedge clk_core) begin
@@ -220,7 +336,7 @@ module dump_merger (
   // output queue, head drives host_out
   wire [4*64-1:0] out_words;
   wire            pop = host_out_valid & host_out_ready;
-  wire            push_notice = notice_pending & (out_count == 3'd0);
+  wire            push_notice = (notices_left != 3'd0) & (out_count != 3'd4);
   wire            push = push_notice | read_pipe[1];
   wire [63:0]     push_data = push_notice ? RESET_NOTICE : buffer_rdata;
   wire [2:0]      out_count_next = out_count + {2'd0, push} - {2'd0, pop};
@@ -231,13 +347,13 @@ module dump_merger (
     if (reset_q) begin
       out_count <= 3'd0;
       read_pipe <= 2'b00;
-      notice_pending <= 1'b1;
+      notices_left <= NOTICES;
       host_out_valid <= 1'b0;
     end else begin
       out_count <= out_count_next;
       read_pipe <= {read_pipe[0], read_issue};
       if (push_notice)
-        notice_pending <= 1'b0;
+        notices_left <= notices_left - 3'd1;
       host_out_valid <= out_count_next != 3'd0;
     end
   end

@@ -5,11 +5,8 @@ module dump_stage (
   input  wire [63:0] dump_data,
   input  wire        dump_valid,
   output reg         dump_ready,
-  output reg         request_valid,
-  output reg  [16:0] request,
   output reg         packet_full,
   output reg  [1:0]  packet_length,
-  output reg         packet_response,
   input  wire        grant,
   input  wire [1:0]  read_index,
   output wire [63:0] read_word
@@ -22,8 +19,7 @@ module dump_stage (
 
   wire       accept = dump_valid & dump_ready;
   wire       header = accept & ~receiving;
-  wire       refill_request = header & (dump_data[63:60] == 4'hE);
-  wire       start_packet = header & ~refill_request;
+  wire       start_packet = header;
   wire [1:0] header_length = (dump_data[59:58] != 2'd0) ? 2'd3 : dump_data[57:56];
   wire       payload = accept & receiving;
   wire       complete = (start_packet & (header_length == 2'd0)) | (payload & (fill_index == fill_last));
@@ -61,13 +57,10 @@ module dump_stage (
       fill_last <= 2'd0;
       packet_full <= 1'b0;
       packet_length <= 2'd0;
-      packet_response <= 1'b0;
       dump_ready <= 1'b0;
-      request_valid <= 1'b0;
     end else begin
       if (start_packet) begin
         packet_length <= header_length;
-        packet_response <= dump_data[63:60] == 4'h2;
         fill_last <= header_length;
         fill_index <= 2'd1;
         if (header_length != 2'd0)
@@ -86,13 +79,7 @@ module dump_stage (
         packet_full <= 1'b0;
 
       dump_ready <= ~complete & ~(packet_full & ~grant);
-      request_valid <= refill_request;
     end
-  end
-
-  always @(posedge clk_core) begin
-    if (refill_request)
-      request <= {dump_data[53:48], dump_data[47:46], dump_data[8:0]};
   end
 
 endmodule
