@@ -6,8 +6,10 @@ work began, by working concrete cases through it: area and pin counts against
 the floorplan, timing budgets across boundaries and corners, the clock and
 power plans, and the design's own hazards. Each finding below was shown with a
 failing case and then fixed in the specification. Testbench runs are named by
-their ``+test=`` argument. R9 and R10 are covered by layout runs that have
-not been made yet.
+their ``+test=`` argument. R9 and R10 are covered by layout runs. R12 to R17
+came from a second reading of the plan. Each was run as a directed test on
+the design as it then stood; R12, R15 and R16 held already, and R14 and R17
+failed and were fixed in the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -137,4 +139,69 @@ not been made yet.
      - Each domain holds its reset until the other has acknowledged it.
      - ``+test=reset_core``, a 2-cycle ``rst_core_n`` pulse in
        mid-traffic, and ``+test=reset_adc``, a 2-cycle ``rst_adc_n`` pulse
-
+   * - R12
+     - All channels start at once and their first loads request both halves.
+       If the requests waited longer than a batch, the second load would
+       repeat both, the server would serve the repeats from its running
+       position, and every later refill would carry the chips of the half
+       two further on, with normal-looking dumps.
+     - serious
+     - Held already. A band's queue holds eight requests and drops the rest,
+       so a request starts within 320 cycles, far inside the 2,560 cycles
+       between two loads, and only loads after the first repeat a request.
+       The bound is now stated with its derivation.
+     - ``+test=refills``, every channel started at once on linear codes, each
+       dump against the model, and the longest wait held to 320 cycles
+       (255 measured). With ``+refill_hold`` the server is held past the
+       bound and the run fails on slipped codes.
+   * - R13
+     - A host restart (``LFSR_WRITE`` with a new generation) lands between a
+       refill's read of the channel's LFSR word and its write-back. The
+       write-back restores the old generation, and every later request of
+       the channel is dropped.
+     - serious
+     - Held already: the write-back is cancelled when the host has written
+       the word since the refill read it.
+     - ``+test=refills``, 36 restarts swept over the refill's read and
+       write-back, and a bench monitor of every LFSR write-back in all runs
+   * - R14
+     - All twelve lanes dump in one slot and again 33 cycles later, at the
+       first sample of the next slot. The merger takes one packet a band at
+       a time, so the third lane of the last band served still holds its
+       first dump when the second comes, and the dump is lost.
+     - serious
+     - A two-word input queue for each band in the merger, which holds dumps
+       only. Requests go straight to the code server, and a band's read
+       response to the read response register. The lane's register is then
+       empty 6 cycles before its next dump.
+     - ``+test=workload``, every lane of every band dumping twice within
+       33 cycles, and a bench assertion on every lane's dump register
+   * - R15
+     - After a reset each FIFO's write side leaves reset through its own
+       synchronizer, so the bands can start one ADC sample apart and their
+       sample indexes disagree by 19.55 ns.
+     - serious
+     - Held already: one ``clk_adc`` register releases all four write sides,
+       after the read sides.
+     - ``+test=reset_core`` and ``+test=reset_adc``, the first sample that
+       each band takes after every reset, tagged with its index in the ADC
+       stream
+   * - R16
+     - The host holds ``host_out_ready`` low after a read until the dump
+       buffer is full. The response has nowhere to go, and holding it would
+       block the refill requests behind it.
+     - serious
+     - Held already: each read books two words in the buffer before it is
+       passed on, one read is outstanding, and requests leave the dump link
+       ahead of the buffer.
+     - ``+test=backpressure``, a top and a band read sent behind a full
+       buffer, with refills counted and no starved dump allowed
+   * - R17
+     - A host that has taken part of a packet when the core is reset takes
+       the single ``RESET_NOTICE`` as payload and loses its framing for good.
+     - serious
+     - Four notices, as many as the longest packet has words, so that one is
+       met as a header. The host discards the packet that the reset cut
+       short.
+     - ``+test=reset_core``, resets with the host one and three words into a
+       dump, and a host parser that is not reset with the core

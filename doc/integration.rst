@@ -211,7 +211,8 @@ What the integrator must do
 * Drive every input from a cell of at least the strength of
   ``BUFx4_ASAP7_75t_L``, load every output with no more than 5 fF, and meet
   the port budgets above.
-* After every core reset, read ``RESET_NOTICE`` from ``host_out``, send
+* After every core reset, read the four ``RESET_NOTICE`` words from
+  ``host_out``, discarding the packet that the reset cut short, send
   ``RESYNC`` on ``host_in``, write the code profiles, the LFSR words and any
   top and band registers that should differ from their reset values, and
   restart every channel with ``CHAN_START``. The code memory keeps its

@@ -88,7 +88,10 @@ Scan chains 0 to 31 belong to the partitions (chain ``8b + c`` is chain ``c``
 of band ``b``), chains 32 to 35 to the top's ``clk_core`` domain, and chain 36
 to its ``clk_adc`` domain. In the RTL the scan outputs are driven low. The
 chains are stitched after placement, and in functional mode ``scan_en`` and
-``scan_mode`` are held low.
+``scan_mode`` are held low. ``scan_mode`` is the test-mode pin of the
+integration plan. Every register has a synchronous reset or none, and no clock
+mux or synchronizer bypass needs it, so nothing inside a partition reads it;
+the top passes it to the four partitions.
 
 Partition ports
 ---------------
@@ -267,9 +270,18 @@ Host output packets
      - the exact word ``0xF000_0000_0000_0000``
      -
 
-The first word on ``host_out`` after a core reset is ``RESET_NOTICE``. Read
-responses leave in the order of their reads. Dumps and read responses share
-one buffer and leave in the order in which they entered it.
+After a core reset ``host_out`` sends four ``RESET_NOTICE`` words in a row, as
+many as the longest packet (``DUMP``) has words. A host that had taken part of
+a packet when the core was reset takes the first notices as the rest of that
+packet, and meets a later one as a header. A host that meets ``RESET_NOTICE``
+as a header takes it as a core reset. It discards the packet it was receiving,
+or the one it had just received, because that packet may hold notices as
+payload, and it takes the notices that follow as part of the same reset. The
+first word on ``host_out`` after a core reset is therefore one of the four
+notices.
+
+Read responses leave in the order of their reads. Dumps and read responses
+share one buffer and leave in the order in which they entered it.
 
 Command link (top to band)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -318,9 +330,9 @@ Dump link (band to top)
 
 A ``REFILL_REQ`` is one word, sent only between other packets. The top takes
 it off the link to the code server and fills in the band field of every other
-packet. ``dump_ready`` is low only while the merger still holds the band's
-previous packet, which lasts no longer than the merger's arbitration among
-the four bands (at most 16 cycles).
+packet. ``dump_ready`` is low only while the merger's input queue for the band
+is full behind a dump that waits for the merger's arbitration among the four
+bands (at most 16 cycles).
 
 Channel programming
 -------------------
@@ -516,9 +528,14 @@ Requests from each band wait in a queue of eight. The server takes the four
 queues round-robin and starts a refill at most every 8 cycles. A request that
 finds its queue full is dropped. A request whose generation differs from the
 LFSR word's is dropped, and for the dual and single kinds so is one whose
-half parity differs from the word's, which makes a repeated request harmless.
-Every drop is counted in ``CODE_DROPPED``. For the dual and single kinds a
-served refill writes back the registers and inverts the parity bit.
+half parity differs from the word's, which makes a repeated request harmless
+as long as it reaches the server before the request for the channel's
+following half. Every drop is counted in ``CODE_DROPPED``. For the dual and
+single kinds a served refill writes back the registers and inverts the parity
+bit. A repeat served after the following half's request would return the chips
+of the half two further on, and every later refill of the channel would keep
+that offset. The bound on the wait of a request, in Refill demand and service
+in :doc:`specification`, keeps repeats ahead of it.
 
 An ``LFSR_WRITE`` is applied between refills. If it lands between a refill's
 read of the same word and that refill's write-back, the host's word is kept
@@ -693,12 +710,13 @@ Where requests meet
    * - dump buffer (256x64)
      - a dump from the merger's staging when fewer than 4 words are free
      - the whole dump is dropped and counted in ``DUMPS_DROPPED``; read
-       responses and the reset notice are never dropped, because the merger
+       responses and reset notices are never dropped, because the merger
        keeps two words for each read that the decoder has passed on, and the
        decoder holds a read packet until those words are kept
    * - dump buffer
-     - packets of several bands at once
-     - moved round-robin, a whole packet at a time
+     - dumps of several bands and a read response at once
+     - dumps moved round-robin, a whole packet at a time, and the read
+       response once no dump waits
    * - code server queues
      - requests of several bands in one cycle
      - each band has its own queue, so none is lost unless that queue is full
@@ -733,8 +751,9 @@ SRAM contents. Every band then sweeps its 64 state words to clear each
 channel's enable bit and writes zero to its 12 filter taps, holding
 ``cmd_ready`` low for at least 64 cycles. ``host_in_ready`` stays low until
 every band has finished. The host must restart its channels and write the LFSR
-words again. The first word on ``host_out`` is ``RESET_NOTICE``, and the
-configuration decoder discards ``host_in`` words until ``RESYNC``.
+words again. ``host_out`` starts with the four ``RESET_NOTICE`` words described
+in `Host output packets`_, and the configuration decoder discards ``host_in``
+words until ``RESYNC``.
 
 An ADC reset alone resets the four FIFOs' write sides. The bands see no
 samples meanwhile and keep running, and the gap flags are set.

@@ -304,8 +304,13 @@ because the server checks only a half's parity and serves a repeat from its
 running position, which would put every later refill a half ahead. The late
 half therefore leaves first, the first load after a start does not repeat
 the requests, and a second start waits until the first start's requests have
-left the band. A channel whose next half has not arrived when it is needed
-stops integrating, and its next dump is flagged code-starved and counted in
+left the band. A repeat can never find its original still waiting, because a
+request is served within 320 cycles or dropped at its full queue (see `Refill
+demand and service`_), while a channel's loads are 2,560 cycles apart. So the
+server never serves one half twice.
+
+A channel whose next half has not arrived when it is needed stops
+integrating, and its next dump is flagged code-starved and counted in
 ``STARVED_DUMPS``.
 
 Dumps
@@ -343,7 +348,11 @@ A sample that finds the FIFO full is dropped and counted in ``FIFO_DROPPED``,
 and the band's sample-gap flag in ``SAMPLE_STATUS`` is set. This happens only
 if the average ratio of the two clocks, which is exactly 20, slips.
 
-Each FIFO takes part in the reset handshake described in `Resets`_.
+Each FIFO takes part in the reset handshake described in `Resets`_. One
+``clk_adc`` register drives the resets of all four write sides, and each
+write side leaves a reset after its read side. The write sides therefore leave
+every reset on the same edge and store the same first sample, so after every
+reset the four bands start on the same sample of the ADC stream.
 
 Code server
 ~~~~~~~~~~~
@@ -406,17 +415,32 @@ until ``RESYNC``, as after a core reset.
 Dump merger
 ~~~~~~~~~~~
 
-The merger keeps a staging register of one packet for each band. It takes the
-staged packets and the top's read response round-robin, a whole packet at a
-time, fills in the band field and writes them to the 256x64 dump buffer, from
-which they leave on ``host_out`` in order through a four-word output queue.
-``REFILL_REQ`` words are taken off each dump link to the code server in any
-cycle, so dumps waiting for the merger never hold up a request.
-``dump_ready`` is low only while the staging register still holds the band's
-previous packet, at most 16 cycles.
+Each band's dump link enters the merger through an input queue of two words
+and a staging register of one packet, which hold dumps only. ``REFILL_REQ``
+words go from the link straight to the code server, and a ``BAND_READ_RESP``
+goes into the register that holds the top's read responses, because one read
+is outstanding at a time. The merger takes the staged dumps round-robin, and
+the read response once no dump is staged, a whole packet at a time. It fills
+in the band field and writes them to the 256x64 dump buffer, from which they
+leave on ``host_out`` in order through a four-word output queue.
+``dump_ready`` is low only while the input queue is full behind a staged dump
+that waits for its turn, at most 16 cycles, and a request or response word
+behind that dump waits as long.
+
+A lane dumps in slot cycles 8 to 135, so its next dump can come 33 cycles
+after the last, when one slot's channel ends on the last sample of a batch and
+the next slot's channel on the first. In the worst case all twelve lanes dump
+in the same cycle, each band's first dump is staged 8 cycles later, and the
+last band's first turn comes after three other dumps, 21 cycles after the
+dumps. A band holds 8 dump words outside its lanes (2 in the link's output
+and skid registers, 2 in the input queue and 4 in the staging register), so
+its third lane's register is empty 6 cycles after that turn, 27 cycles after
+the dumps and 6 cycles before the lane's next dump. Each request or response
+word that the link sends between the band's second and third dumps takes one
+of those 6 cycles.
 
 A dump that finds fewer than four free words in the buffer is dropped and
-counted in ``DUMPS_DROPPED``. Read responses and the reset notice are never
+counted in ``DUMPS_DROPPED``. Read responses and reset notices are never
 dropped, because every read books its two words as the decoder passes it on,
 and booked words do not count as free for a dump.
 
@@ -584,9 +608,9 @@ keeps its contents, while the LFSR words must be written again.
      - Registers, counters, profiles, queues and buffer pointers return to
        their reset values. The FIFOs' read sides are reset and their write
        sides are held by the handshake. ``host_in_ready`` stays low until
-       every band has finished its sweep. The first word on ``host_out`` is
-       ``RESET_NOTICE``, and the decoder discards ``host_in`` words until
-       ``RESYNC``. Dumps still in the buffer are lost. The four sample-gap
+       every band has finished its sweep. ``host_out`` starts with four
+       ``RESET_NOTICE`` words, and the decoder discards ``host_in`` words
+       until ``RESYNC``. Dumps still in the buffer are lost. The four sample-gap
        flags are set once both sides of each FIFO are out of reset.
      - Registers return to their reset values. The sweep clears the enable
        bits and the taps with ``cmd_ready`` low. No dump or request is sent
@@ -613,7 +637,7 @@ No port accepts a transfer while the logic behind it is in reset:
      - ``host_in_ready`` low until the core is out of reset and every band has
        finished its sweep
    * - ``host_out``
-     - ``host_out_valid`` low, then ``RESET_NOTICE`` first
+     - ``host_out_valid`` low, then four ``RESET_NOTICE`` words first
    * - partition ``sample_data``
      - ignored while ``rst_n`` is low, taken from the first cycle after
    * - partition ``cmd``
@@ -910,6 +934,17 @@ is left for code Doppler and repeated requests. With all four queues busy a
 band gets one refill every 32 cycles, five a slot, against a demand of at
 most 2.8 a slot at 0.23 chips a sample.
 
+A request waits behind at most seven others of its band. The band's turn
+comes at least every 32 cycles, or 40 when a request for the channel just
+served waits a period. Its two refill slots never slow it below that, because
+a slot comes back when its refill is put on the command link, at most about
+50 cycles after the refill starts. A refill therefore starts within
+8 x 40 = 320 cycles of its request and reaches its band about 50 cycles
+later. This is far inside the 2,560 cycles between two loads of a channel,
+on which the window rules of `Code window and refills`_ rely. ``+test=refills``
+measures the longest wait in a start burst of every channel and fails it
+above 320 cycles.
+
 Whitening loop
 ~~~~~~~~~~~~~~
 
@@ -942,9 +977,10 @@ batch, and a lane at most once a slot. A band's dumps then take at most
 requests at most one word a channel a batch (1.9%), plus repeated requests
 after a load. A dump waits at most 16 cycles for the merger, so the dumps of
 one slot need at most 3 x (4 + 16) = 60 cycles, and the slot's requests at
-most 8 more. Both fit in the 160 cycles of a slot, so a lane's dump register
-is always empty before the lane's next dump. The four bands' dumps take at
-most 30% of ``host_out`` (40% at ``LANES`` = 4).
+most 8 more. Both fit in the 160 cycles of a slot. A lane's next dump can
+come sooner, 33 cycles after its last, and `Dump merger`_ shows that the
+lane's dump register is empty by then. The four bands' dumps take at most 30%
+of ``host_out`` (40% at ``LANES`` = 4).
 
 Timing margins
 ~~~~~~~~~~~~~~
