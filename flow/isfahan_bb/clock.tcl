@@ -5,16 +5,10 @@ load_stage 6_place
 set_routing_layers -signal $min_routing_layer-$signal_top_layer -clock $clock_layers
 set_wire_rc -clock -layer $clock_wire_layer
 
-# test pins
-# scan_en and scan_mode are held by case analysis in func, so placement left
-# them unbuffered, but they switch in shift and need their buffer trees
-estimate_parasitics -placement
-repair_design -case_ports
-
 # trees
 set detached [detach_sram_clocks $macro_masters $sram_clock_pins]
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
-  -max_skew $max_skew -no_inverters
+  -max_skew $max_skew -no_inverters -sink_clustering_enable -sink_clustering_max_diameter $cluster_diameter
 attach_sram_clocks $detached
 global_connect
 

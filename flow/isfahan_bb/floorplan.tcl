@@ -99,26 +99,28 @@ place_at [find_macro fakeram_256x64 $buffer_pattern] [snap [expr {$die_width - $
 check_macro_placement $macro_halo
 
 # FIFO write sides
-# Their registers are held in the strip beside the sample ports, and their
-# gates follow. The units of the wings are not fenced: the code server, decoder
-# and merger meet the partitions' ports on the spine, and a fence in the wings
+# Their registers are held in the strip beside the sample ports, bands 0 and 1
+# west of the keep-out and bands 2 and 3 east of it, so that no sample bus
+# crosses the narrow gap between the keep-out and the south row. Their gates
+# follow. The units of the wings are not fenced: the code server, decoder and
+# merger meet the partitions' ports on the spine, and a fence in the wings
 # cost a quarter more cells in repair.
 set strip_top [expr {$south_y - $macro_halo}]
-set strip [odb::dbRegion_create $block strip]
-$strip setRegionType INCLUSIVE
-odb::dbBox_create $strip {*}[lmap value [list 0 0 [expr {$die_width / 2 - $keepout_width / 2 - $macro_halo}] $strip_top] {
-  ord::microns_to_dbu $value
-}]
-odb::dbBox_create $strip {*}[lmap value [list [expr {$die_width / 2 + $keepout_width / 2 + $macro_halo}] 0 $die_width $strip_top] {
-  ord::microns_to_dbu $value
-}]
-set write_sides [odb::dbGroup_create $strip strip]
-foreach inst [$block getInsts] {
-  if {[string match fifo*.u_fifo_write.* [$inst getName]]} {
-    $write_sides addInst $inst
+set strip_sides [list \
+  west [list 0 0 [expr {$die_width / 2 - $keepout_width / 2 - $macro_halo}] $strip_top] {0 1} \
+  east [list [expr {$die_width / 2 + $keepout_width / 2 + $macro_halo}] 0 $die_width $strip_top] {2 3}]
+foreach {side box bands} $strip_sides {
+  set region [odb::dbRegion_create $block strip_$side]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region {*}[lmap value $box { ord::microns_to_dbu $value }]
+  set write_sides [odb::dbGroup_create $region strip_$side]
+  foreach inst [$block getInsts] {
+    if {[regexp {^fifo\\?\[([0-9])\\?\]\.u_fifo_write\.} [$inst getName] -> band] && $band in $bands} {
+      $write_sides addInst $inst
+    }
   }
+  puts "strip $side: [llength [$write_sides getInsts]] cells of the FIFO write sides of bands $bands"
 }
-puts "strip: [llength [$write_sides getInsts]] cells of the FIFO write sides"
 
 # PLL keep-out
 # No cells and no wires on any layer: a placement blockage and an obstruction

@@ -98,12 +98,17 @@ set clock_wire_layer M5
 set clock_buffers {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set max_skew 30.0
+# the FIFO words' gated clocks reach registers spread along the south strip,
+# and clusters of the default size left 6 of them at 74 ps of slew at TT,
+# over the 60 ps limit
+set cluster_diameter 25
 
 # hold
-# 4 ps beyond the SDC's 8 ps of uncertainty at every corner. with no margin
-# the sign-off run read hold 5 to 8 ps short at SS and TT, whose extraction
-# differs from the flow's.
-set hold_margin 4.0
+# 8 ps beyond the SDC's 8 ps of uncertainty at every corner. with no margin
+# the sign-off run read hold 5 to 8 ps short at SS and TT, and with 4 ps it
+# read 3.5 ps short at FF from the sample ports into the FIFO words, whose
+# gated clocks arrive 34 ps after the mean that the port budget counts from.
+set hold_margin 8.0
 # the global routes read hold on the top's long clock wires 30 ps and more
 # worse than extraction does, so hold is padded there only where it misses by
 # over 10 ps, and closed on the extracted wires after detailed routing
