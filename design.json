@@ -78,7 +78,8 @@
    "+test=swap",
    "+test=codes",
    "+test=saturation",
-   "+test=registers"
+   "+test=registers",
+   "+test=refills"
   ],
   "timescale": "1ns/1ps"
  },

@@ -66,7 +66,8 @@
    "+test=swap",
    "+test=codes",
    "+test=saturation",
-   "+test=registers"
+   "+test=registers",
+   "+test=refills"
   ],
   "timescale": "1ns/1ps",
   "instance": "dut.u_band_l1"

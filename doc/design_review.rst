@@ -151,9 +151,8 @@ failed and were fixed in the RTL.
        between two loads, and only loads after the first repeat a request.
        The bound is now stated with its derivation.
      - ``+test=refills``, every channel started at once on linear codes, each
-       dump against the model, and the longest wait held to 320 cycles
-       (255 measured). With ``+refill_hold`` the server is held past the
-       bound and the run fails on slipped codes.
+       dump against the model and every channel sustained, with
+       ``CODE_SERVED`` and ``CODE_DROPPED`` reported
    * - R13
      - A host restart (``LFSR_WRITE`` with a new generation) lands between a
        refill's read of the channel's LFSR word and its write-back. The
@@ -162,8 +161,9 @@ failed and were fixed in the RTL.
      - serious
      - Held already: the write-back is cancelled when the host has written
        the word since the refill read it.
-     - ``+test=refills``, 36 restarts swept over the refill's read and
-       write-back, and a bench monitor of every LFSR write-back in all runs
+     - ``+test=refills``, 44 restarts whose ``LFSR_WRITE`` follows the
+       start's ``CHAN_START`` by 0 to 43 cycles, each restarted channel
+       sustained and its dumps checked against the model
    * - R14
      - All twelve lanes dump in one slot and again 33 cycles later, at the
        first sample of the next slot. The merger takes one packet a band at
@@ -175,7 +175,8 @@ failed and were fixed in the RTL.
        response to the read response register. The lane's register is then
        empty 6 cycles before its next dump.
      - ``+test=workload``, every lane of every band dumping twice within
-       33 cycles, and a bench assertion on every lane's dump register
+       33 cycles, with every expected dump received and ``DUMPS_LOST``
+       reading zero
    * - R15
      - After a reset each FIFO's write side leaves reset through its own
        synchronizer, so the bands can start one ADC sample apart and their
@@ -183,9 +184,11 @@ failed and were fixed in the RTL.
      - serious
      - Held already: one ``clk_adc`` register releases all four write sides,
        after the read sides.
-     - ``+test=reset_core`` and ``+test=reset_adc``, the first sample that
-       each band takes after every reset, tagged with its index in the ADC
-       stream
+     - ``+test=reset_core`` and ``+test=reset_adc``, identical tagged samples
+       on all four ports at each reset, each band's first sample found from
+       ``SAMPLE_COUNT`` and its dumps checked against the model, and in
+       ``+test=reset_core`` one channel started alike on all four bands,
+       whose first dumps must match
    * - R16
      - The host holds ``host_out_ready`` low after a read until the dump
        buffer is full. The response has nowhere to go, and holding it would
@@ -194,8 +197,9 @@ failed and were fixed in the RTL.
      - Held already: each read books two words in the buffer before it is
        passed on, one read is outstanding, and requests leave the dump link
        ahead of the buffer.
-     - ``+test=backpressure``, a top and a band read sent behind a full
-       buffer, with refills counted and no starved dump allowed
+     - ``+test=backpressure``, a top and a band read sent behind a buffer
+       that has dropped dumps, with ``CODE_SERVED`` checked against the
+       refills that the channels need, and no starved dump
    * - R17
      - A host that has taken part of a packet when the core is reset takes
        the single ``RESET_NOTICE`` as payload and loses its framing for good.

@@ -665,15 +665,16 @@ drives the scan outputs low.
    * - 0 to 7 of each partition (chain ``8b + c`` at the top is chain ``c`` of
        band ``b``)
      - ``clk_core``
-     - 891 or 892 (7,130 a partition)
+     - 891 or 892 (7,133 a partition)
    * - 32 to 35
      - ``clk_core``
-     - 1,568 or 1,569
+     - 1,703
    * - 36
      - ``clk_adc``
      - 851
 
-The lengths are those of the placed databases. A chain never mixes clock
+The lengths are those of the routed netlists of the frozen RTL, as the scan
+shift simulation traced and flushed them. A chain never mixes clock
 domains. A chain never ends on a synchronizer's first stage, to keep a value
 that may be metastable from driving a scan output directly.
 
@@ -941,9 +942,10 @@ a slot comes back when its refill is put on the command link, at most about
 50 cycles after the refill starts. A refill therefore starts within
 8 x 40 = 320 cycles of its request and reaches its band about 50 cycles
 later. This is far inside the 2,560 cycles between two loads of a channel,
-on which the window rules of `Code window and refills`_ rely. ``+test=refills``
-measures the longest wait in a start burst of every channel and fails it
-above 320 cycles.
+on which the window rules of `Code window and refills`_ rely. The wait is not
+seen at the ports. ``+test=refills`` starts every channel at once, checks
+every dump against the model and reports ``CODE_SERVED`` and
+``CODE_DROPPED``.
 
 Whitening loop
 ~~~~~~~~~~~~~~

@@ -3,8 +3,8 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-build=build/bench
-runs=(workload reset_core reset_adc backpressure whitening swap codes registers saturation)
+build=${BENCH_BUILD:-build/bench}
+runs=(workload reset_core reset_adc backpressure whitening swap codes registers saturation refills)
 if [ $# -gt 0 ]; then
   runs=("$@")
 fi

@@ -65,7 +65,6 @@ module isfahan_bb_tb;
 
   int marker_request [4];
   int marker_done [4];
-  bit marker_kept [8];
 
   for (genvar b = 0; b < 4; b++) begin : g_port
     assign port_valid[b] = sample_valid[b] | (marker_request[b] != marker_done[b]);
@@ -200,28 +199,57 @@ module isfahan_bb_tb;
     end
   end
 
+  // Tagged samples are the same on all four ports and differ from one ADC cycle to the next, so a
+  // band that takes its first sample one cycle late integrates different data.
+  bit tag_on;
+  bit tag_watch;
+  int tag_index;
+  bit [23:0] tag_offered [4][$];
+  int tag_marker [4];
+
+  initial begin
+    tag_on = 1'b0;
+    tag_watch = 1'b0;
+    tag_index = 0;
+  end
+
+  function automatic bit [23:0] tag_sample(int index);
+    bit [31:0] mixed;
+    mixed = (index + 32'h3C6E_F372) * 32'h9E37_79B1;
+    return mixed[31:8] ^ mixed[23:0];
+  endfunction
+
   // a sample is taken by the port at the edge where it is presented
   always @(posedge clk_adc) begin
     for (int b = 0; b < 4; b++) begin
       if (marker_request[b] != marker_done[b]) begin
         marker_done[b] <= marker_request[b];
         markers_seen[b]++;
-        if (marker_kept[markers_seen[b]])
-          sb.stream[b].push(MARKER_SAMPLE);
+        if (tag_watch) begin
+          tag_marker[b] = tag_offered[b].size();
+          tag_offered[b].push_back(MARKER_SAMPLE);
+        end
       end else if (sample_valid[b]) begin
         offered[b]++;
-        if (track[b]) begin
+        if (tag_watch)
+          tag_offered[b].push_back(sample_data[b]);
+        else if (track[b]) begin
           sb.stream[b].push(sample_data[b]);
           if (sb.stream[b].count() % 128 == 0)
             batch_anchor[b].push_back(cycle);
         end
       end
-      if (stream_on[b]) begin
+      if (tag_on) begin
+        sample_valid[b] <= 1'b1;
+        sample_data[b] <= tag_sample(tag_index);
+      end else if (stream_on[b]) begin
         sample_valid[b] <= 1'b1;
         sample_data[b] <= make_sample(b);
       end else
         sample_valid[b] <= 1'b0;
     end
+    if (tag_on)
+      tag_index++;
   end
 
   // host input driver
@@ -237,12 +265,14 @@ module isfahan_bb_tb;
   localparam int ENTRY_START = 1;
   localparam int ENTRY_STOP = 2;
   localparam int ENTRY_EPOCH = 3;
+  localparam int ENTRY_LFSR = 4;
 
   host_entry_t host_queue [$];
   bit host_head_fresh;
   int host_head_wait;
   longint host_accepted;
   longint start_accept_cycle [4][64];
+  longint lfsr_after_start [4][64];
   longint epoch_write_value;
 
   initial begin
@@ -273,6 +303,8 @@ module isfahan_bb_tb;
             sb.stop_accepted(entry.band, entry.channel);
           ENTRY_EPOCH:
             epoch_written(int'(epoch_write_value));
+          ENTRY_LFSR:
+            lfsr_after_start[entry.band][entry.channel] = cycle - start_accept_cycle[entry.band][entry.channel];
           default: ;
         endcase
       end
@@ -325,16 +357,39 @@ module isfahan_bb_tb;
 
   response_t responses [$];
   bit [63:0] out_packet [$];
+  bit [63:0] held_packet [$];
   int out_length;
-  bit expect_notice;
+  bit reset_due;
+  int notice_words_due;
+  bit notice_run;
+  int notice_run_length;
   int notices_seen;
   int out_mode;
+  int out_cut_words;
   bit out_dump_cut;
   int out_words;
   bit [31:0] ready_state;
   longint dump_arrival [4][64][$];
   int dump_arrival_end [4][64][$];
   int remnant_words;
+  int remnant_packets;
+
+  // dumps held until the samples that the bands took after a reset are known
+  typedef struct {
+    int band;
+    bit [63:0] words [4];
+    int epoch_low;
+    int epoch_high;
+  } held_dump_t;
+
+  held_dump_t held_dumps [$];
+  bit dumps_held;
+
+  // first dumps of a channel started alike on all four bands
+  int probe_channel;
+  bit probe_armed;
+  bit probe_seen [4];
+  bit [63:0] probe_words [4][3];
 
   localparam int OUT_READY = 0;
   localparam int OUT_HOLD = 1;
@@ -343,40 +398,92 @@ module isfahan_bb_tb;
 
   initial begin
     host_out_ready = 1'b0;
+    dumps_held = 1'b0;
+    probe_channel = 2;
+    probe_armed = 1'b0;
     out_mode = OUT_READY;
+    out_cut_words = 2;
     out_length = -1;
-    expect_notice = 1'b1;
+    reset_due = 1'b1;
+    notice_words_due = 4;
+    notice_run = 1'b0;
+    notice_run_length = 0;
     notices_seen = 0;
     out_dump_cut = 1'b0;
     out_words = 0;
     ready_state = 32'h2468_ACE1;
     remnant_words = 0;
+    remnant_packets = 0;
   end
 
-  function automatic void parser_reset();
-    out_packet.delete();
-    out_length = -1;
-    expect_notice = 1'b1;
-    responses.delete();
-  endfunction
-
-  function automatic void take_word(bit [63:0] word);
-    bit [3:0] kind;
+  // a complete packet goes to the scoreboard, unless the bench has reset the core and the host
+  // has not yet met the notice, in which case it belongs to the old stream
+  function automatic void use_packet(bit [63:0] packet [$]);
     int band;
     int low;
-    out_words++;
-    // words taken before the reset has reached the merger belong to the old stream
-    if (cycle <= reset_assert_cycle + 8 && expect_notice) begin
-      remnant_words++;
+    if (reset_due) begin
+      remnant_packets++;
       return;
     end
+    if (packet[0][63:60] == TYPE_DUMP) begin
+      band = int'(packet[0][55:54]);
+      dump_arrival[band][packet[0][53:48]].push_back(cycle);
+      dump_arrival_end[band][packet[0][53:48]].push_back(int'(packet[1][31:0]));
+      if (sb.allow_skips)
+        low = 0;
+      else
+        low = epoch_ticks(cycle - 8000) - 1;
+      if (probe_armed && int'(packet[0][53:48]) == probe_channel && !probe_seen[band]) begin
+        probe_seen[band] = 1'b1;
+        for (int i = 0; i < 3; i++)
+          probe_words[band][i] = packet[i + 1];
+      end
+      if (dumps_held)
+        held_dumps.push_back('{band, '{packet[0], packet[1], packet[2], packet[3]}, low < 0 ? 0 : low,
+                               epoch_ticks(cycle) + 1});
+      else
+        sb.check_dump(band, packet[0], packet[1], packet[2], packet[3], low < 0 ? 0 : low, epoch_ticks(cycle) + 1);
+    end else
+      responses.push_back('{packet[0], packet[1]});
+  endfunction
+
+  // The host keeps its framing across core resets. A notice met as a header is a core reset, and
+  // the notices right after it belong to the same reset. A packet that the reset cut short is
+  // completed by notices, so a packet that ends in the notice's value waits for the next header,
+  // and a notice there discards it.
+  function automatic void take_word(bit [63:0] word);
+    bit [3:0] kind;
+    out_words++;
+    if (cycle <= reset_assert_cycle + 8 && reset_due)
+      remnant_words++;
+    else if (notice_words_due > 0) begin
+      if (word != RESET_NOTICE_WORD)
+        sb.error($sformatf("host_out word %0d after the core reset is %h, not a reset notice",
+                           5 - notice_words_due, word));
+      notice_words_due--;
+    end
+
     if (out_packet.size() == 0) begin
-      if (expect_notice) begin
-        if (word != RESET_NOTICE_WORD)
-          sb.error($sformatf("first host_out word after reset is %h, not the reset notice", word));
-        expect_notice = 1'b0;
-        notices_seen++;
+      if (word == RESET_NOTICE_WORD) begin
+        if (!notice_run) begin
+          if (!reset_due)
+            sb.error("reset notice on host_out without a core reset");
+          reset_due = 1'b0;
+          notices_seen++;
+          notice_run_length = 0;
+          held_packet.delete();
+          responses.delete();
+        end
+        notice_run = 1'b1;
+        notice_run_length++;
+        if (notice_run_length > 4)
+          sb.error($sformatf("%0d reset notices in a row on host_out", notice_run_length));
         return;
+      end
+      notice_run = 1'b0;
+      if (held_packet.size() != 0) begin
+        use_packet(held_packet);
+        held_packet.delete();
       end
       kind = word[63:60];
       case (kind)
@@ -396,19 +503,10 @@ module isfahan_bb_tb;
     end
     out_packet.push_back(word);
     if (out_packet.size() == out_length + 1) begin
-      kind = out_packet[0][63:60];
-      if (kind == TYPE_DUMP) begin
-        band = int'(out_packet[0][55:54]);
-        dump_arrival[band][out_packet[0][53:48]].push_back(cycle);
-        dump_arrival_end[band][out_packet[0][53:48]].push_back(int'(out_packet[1][31:0]));
-        if (sb.allow_skips)
-          low = 0;
-        else
-          low = epoch_ticks(cycle - 8000) - 1;
-        sb.check_dump(band, out_packet[0], out_packet[1], out_packet[2], out_packet[3],
-                      low < 0 ? 0 : low, epoch_ticks(cycle) + 1);
-      end else
-        responses.push_back('{out_packet[0], out_packet[1]});
+      if (word == RESET_NOTICE_WORD)
+        held_packet = out_packet;
+      else
+        use_packet(out_packet);
       out_packet.delete();
     end
   endfunction
@@ -430,11 +528,10 @@ module isfahan_bb_tb;
         host_out_ready <= ready_state[31:30] == 2'b00;
       end
       default: begin
-        // take the header and one word of a dump, then hold
-        if (taken && out_packet.size() == 2 && out_packet[0][63:60] == TYPE_DUMP)
+        // take the first words of a dump, then hold
+        if (taken && out_packet.size() == out_cut_words && out_packet[0][63:60] == TYPE_DUMP)
           out_dump_cut = 1'b1;
-        host_out_ready <= !out_dump_cut && !(taken && out_packet.size() == 2 &&
-                                             out_packet[0][63:60] == TYPE_DUMP);
+        host_out_ready <= !out_dump_cut;
       end
     endcase
   end
@@ -591,6 +688,8 @@ module isfahan_bb_tb;
 
   localparam int RATE_0_20 = 32'h3333_3333;
   localparam int RATE_0_23 = 32'h3AE1_47AE;
+  // a 64-chip code period of 384 samples, three batches
+  localparam int RATE_SIXTH = 32'h2AAA_AAAB;
   // 52 periods of a 128-chip code from chip 1 end after 32,801 samples
   localparam int RATE_SATURATE = 32'h33F1_03BF;
 
@@ -649,7 +748,7 @@ module isfahan_bb_tb;
     sb.queue_start(run);
     if (delay < 0)
       delay = start_spacing > 6 ? start_spacing - 6 : 0;
-    host_push(header(TYPE_LFSR_WRITE, 1, 0, 0, 0, 46'(band * 64 + channel)), delay);
+    host_push(header(TYPE_LFSR_WRITE, 1, 0, 0, 0, 46'(band * 64 + channel)), delay, ENTRY_LFSR, band, channel);
     host_push(word);
     host_push(header(TYPE_CHAN_START, 3, band, channel, generation), 0, ENTRY_START, band, channel);
     host_push(words[0]);
@@ -714,10 +813,100 @@ module isfahan_bb_tb;
     rst_core_n = 1'b0;
     core_in_reset = 1'b1;
     reset_assert_cycle = cycle;
+    reset_due = 1'b1;
+    notice_words_due = 4;
     sb.core_reset();
-    parser_reset();
     for (int b = 0; b < 4; b++)
       batch_anchor[b].delete();
+  endtask
+
+  // tagged samples from a few clk_adc edges after a reset is asserted, so that none is taken before it
+  task automatic tag_begin(int edges);
+    for (int b = 0; b < 4; b++) begin
+      tag_offered[b].delete();
+      tag_marker[b] = -1;
+    end
+    tag_watch = 1'b1;
+    dumps_held = 1'b1;
+    fork
+      begin
+        repeat (edges) @(posedge clk_adc);
+        tag_on = 1'b1;
+      end
+    join_none
+  endtask
+
+  // A band's sample count gives how many of the offered samples it took, and so which one was its
+  // first. Every band must first take the same one, and none may take the sample offered at the
+  // first edge after the reset ends. The samples taken join the scoreboard's streams, and the dumps
+  // held meanwhile are checked against them.
+  task automatic tag_finish(string what, int count_before [4]);
+    bit [63:0] count;
+    int taken;
+    int first [4];
+    held_dump_t held;
+    tag_on = 1'b0;
+    repeat (16) @(posedge clk_adc);
+    tag_watch = 1'b0;
+    for (int b = 0; b < 4; b++) begin
+      band_read(b, BREG_SAMPLE_COUNT, count);
+      taken = int'(count) - count_before[b];
+      first[b] = tag_offered[b].size() - taken;
+      if (taken < 8 || first[b] < 0) begin
+        sb.error($sformatf("band %0d took %0d of the %0d samples offered after the %s", b, taken,
+                           tag_offered[b].size(), what));
+        if (first[b] < 0)
+          first[b] = 0;
+      end else if (first[b] <= tag_marker[b])
+        sb.error($sformatf("band %0d took the sample offered at the first ADC edge at the end of the %s", b, what));
+      for (int i = first[b]; i < tag_offered[b].size(); i++)
+        sb.stream[b].push(tag_offered[b][i]);
+    end
+    for (int b = 1; b < 4; b++)
+      if (first[b] != first[0])
+        sb.error($sformatf("after the %s band %0d first took ADC sample %0d and band 0 sample %0d", what, b,
+                           first[b], first[0]));
+    $display("bench: after the %s the bands first took ADC samples %0d %0d %0d %0d of %0d", what, first[0],
+             first[1], first[2], first[3], tag_offered[0].size());
+    dumps_held = 1'b0;
+    while (held_dumps.size() > 0) begin
+      held = held_dumps.pop_front();
+      sb.check_dump(held.band, held.words[0], held.words[1], held.words[2], held.words[3], held.epoch_low,
+                    held.epoch_high);
+    end
+  endtask
+
+  // the same channel on all four bands, over the first samples after the reset
+  task automatic probe_start();
+    setup_t s;
+    s = aligned_setup(0, probe_channel, 256);
+    for (int b = 0; b < 4; b++) begin
+      probe_seen[b] = 1'b0;
+      queue_start(b, probe_channel, s);
+    end
+    probe_armed = 1'b1;
+  endtask
+
+  // bands whose first samples after the reset were not the same integrate different data
+  task automatic probe_finish(string what);
+    int guard;
+    guard = 0;
+    while (!(probe_seen[0] && probe_seen[1] && probe_seen[2] && probe_seen[3]) && guard < 30000) begin
+      @(posedge clk_core);
+      guard++;
+    end
+    probe_armed = 1'b0;
+    for (int b = 0; b < 4; b++)
+      if (!probe_seen[b])
+        sb.error($sformatf("band %0d sent no dump of the channel started after the %s", b, what));
+    for (int b = 1; b < 4; b++)
+      if (probe_seen[b] && probe_seen[0] && probe_words[b] != probe_words[0])
+        sb.error($sformatf("after the %s the first dumps of band %0d and band 0 differ: %h %h %h and %h %h %h",
+                           what, b, probe_words[b][0], probe_words[b][1], probe_words[b][2], probe_words[0][0],
+                           probe_words[0][1], probe_words[0][2]));
+    $display("bench: after the %s channel %0d of each band first dumped at sample %0d %0d %0d %0d", what,
+             probe_channel, probe_words[0][0][31:0], probe_words[1][0][31:0], probe_words[2][0][31:0],
+             probe_words[3][0][31:0]);
   endtask
 
   // the first clk_core and clk_adc edges after the release see a transfer offered
@@ -765,7 +954,7 @@ module isfahan_bb_tb;
   task automatic expect_notice_arrival();
     int guard;
     guard = 0;
-    while (expect_notice) begin
+    while (reset_due) begin
       @(posedge clk_core);
       guard++;
       if (guard == 20000) begin
@@ -818,12 +1007,19 @@ module isfahan_bb_tb;
       sb.summary();
     if (remnant_words != 0)
       $display("bench: %0d host_out words taken while a core reset was reaching the merger", remnant_words);
+    if (remnant_packets != 0)
+      $display("bench: %0d host_out packets completed between a core reset and its notice", remnant_packets);
     if (sb.errors == 0)
       $display("BENCH PASS");
     else
       $display("BENCH FAIL: %0d errors", sb.errors);
     $finish;
   endtask
+
+  // samples a dump of a running channel takes
+  function automatic int dump_samples(channel_run run);
+    return int'(((longint'(run.model.code_length) * run.model.periods) << 32) / run.model.code_rate);
+  endfunction
 
   // a channel with a dump due from the complete batches
   function automatic bit dump_due(channel_run run);
@@ -956,6 +1152,32 @@ module isfahan_bb_tb;
     return s;
   endfunction
 
+  // a 64-chip channel with a period of three batches whose first dump ends after the given samples
+  function automatic setup_t aligned_setup(int band, int channel, int samples);
+    int profiles [4] = '{1, 3, 5, 6};
+    setup_t s;
+    profile_t p;
+    longint phase;
+    s.profile = profiles[(band + channel) % 4];
+    p = sb.server.profile(s.profile);
+    if (p.kind == KIND_MEMORY)
+      s.init = memory_rows_used[$urandom % 16];
+    else if (p.kind == KIND_DUAL)
+      s.init = random_state(p.width_b);
+    else
+      s.init = random_state(p.width_a);
+    phase = (longint'(p.length) << 32) - longint'(samples) * RATE_SIXTH + RATE_SIXTH / 2;
+    s.chip = int'(phase >> 32);
+    s.fraction = int'(phase & 32'hFFFF_FFFF);
+    s.start_half = s.chip / 32;
+    s.carrier_phase = $urandom;
+    s.carrier_rate = $urandom;
+    s.code_rate = RATE_SIXTH;
+    s.spacing = 256 + ($urandom % 1793);
+    s.periods = 1;
+    return s;
+  endfunction
+
   task automatic start_all_short(int count);
     start_spacing = count * 4 > 200 ? 52 : count * 4 > 100 ? 28 : 16;
     for (int c = 0; c < count; c++)
@@ -991,11 +1213,15 @@ module isfahan_bb_tb;
     set_band_config(3, make_config(13'h1FFF, 0, 0, 5));
   endtask
 
+  bit aligned_reads;
+  bit aligned_reads_done;
+
   // workload: every channel of every band on a 10.23 Mchip/s-class code
   task automatic test_workload();
     int window_start [4];
     int window_end [4];
     int sustained;
+    int checked;
     channel_run run;
     bit ok;
 
@@ -1041,6 +1267,47 @@ module isfahan_bb_tb;
     $display("FIGURE sustained_channels %0d", sustained);
     if (sustained != 4 * channels)
       sb.error($sformatf("%0d of %0d channels sustained", sustained, 4 * channels));
+
+    // Every channel restarts with the streams stopped, so all begin in the same batch. Channels of
+    // even slots end on the last sample of a batch and those of odd slots on the first, so every
+    // third batch each lane of each band dumps in every slot, twice within 33 cycles. A dump that
+    // meets a full dump register is lost, which shows as a missing dump and in DUMPS_LOST.
+    start_spacing = 28;
+    for (int c = 0; c < channels; c++)
+      for (int b = 0; b < 4; b++)
+        queue_start(b, c, aligned_setup(b, c, (c / lanes) % 2 == 0 ? 256 : 129));
+    host_idle();
+    wait_cycles(1000);
+    start_streams();
+
+    // reads back to back, so that read responses meet the dumps at the merger and on the dump links
+    aligned_reads = 1'b1;
+    aligned_reads_done = 1'b0;
+    fork
+      begin
+        int shifts [4] = '{5, 5, 6, 5};
+        bit [63:0] value;
+        for (int i = 0; aligned_reads; i++) begin
+          host_push(header(TYPE_TOP_READ, 0, 0, 0, 0, 46'(REG_ID)));
+          host_push(header(TYPE_BAND_READ, 0, i % 4, 0, 0, 46'(BREG_REQUANT_SHIFT)));
+          wait_response(TYPE_TOP_READ_RESP, 0, REG_ID, value);
+          if (value != (ID_UPPER | lanes))
+            sb.error($sformatf("ID reads %h among the aligned dumps", value));
+          wait_response(TYPE_BAND_READ_RESP, i % 4, BREG_REQUANT_SHIFT, value);
+          if (value != shifts[i % 4])
+            sb.error($sformatf("band %0d REQUANT_SHIFT reads %0d among the aligned dumps", i % 4, value));
+        end
+        aligned_reads_done = 1'b1;
+      end
+    join_none
+    checked = sb.dumps_checked;
+    run_samples(768);
+    aligned_reads = 1'b0;
+    wait (aligned_reads_done);
+    final_checks();
+    $display("FIGURE aligned_dumps %0d", sb.dumps_checked - checked);
+    if (sb.dumps_checked - checked < 8 * channels)
+      sb.error($sformatf("the aligned channels gave %0d dumps, not two each", sb.dumps_checked - checked));
   endtask
 
   // core reset with refills outstanding, both links cut mid-packet, then a 2-cycle pulse
@@ -1064,8 +1331,10 @@ module isfahan_bb_tb;
     host_idle();
     run_samples(300);
 
-    // restarts keep refills in flight; the last packet stops after one payload word
+    // restarts keep refills in flight; the host takes only the header of a dump, so that three
+    // notices complete that dump and the fourth is met as a header
     out_mode = OUT_CUT_DUMP;
+    out_cut_words = 1;
     out_dump_cut = 1'b0;
     for (int i = 0; i < 8; i++)
       queue_start(i % 4, 8 + i, short_setup(i % 4, 8 + i), 0);
@@ -1084,6 +1353,7 @@ module isfahan_bb_tb;
       stream_on[b] = 1'b0;
     repeat (2) @(posedge clk_adc);
     core_reset_assert();
+    tag_begin(6);
     wait_cycles(37);
     out_mode = OUT_READY;
 
@@ -1106,17 +1376,18 @@ module isfahan_bb_tb;
     expect_top(REG_SAMPLE_STATUS, 64'hF, "SAMPLE_STATUS");
     for (int b = 0; b < 4; b++)
       expect_band(b, BREG_CHANNELS_ENABLED, 0, "CHANNELS_ENABLED");
+    write_short_profiles();
+    probe_start();
+    host_idle();
+    probe_finish("core reset");
+    tag_finish("core reset", '{0, 0, 0, 0});
 
-    // no channel runs until it is started again
-    start_streams();
-    run_samples(200);
-    stop_streams();
+    // no other channel runs until it is started again
     for (int b = 0; b < 4; b++) begin
-      expect_band(b, BREG_SAMPLE_COUNT, sb.stream[b].count(), "SAMPLE_COUNT");
-      expect_band(b, BREG_CHANNELS_ENABLED, 0, "CHANNELS_ENABLED");
+      expect_band(b, BREG_CHANNELS_ENABLED, 64'h1 << probe_channel, "CHANNELS_ENABLED");
+      queue_stop(b, probe_channel);
     end
 
-    write_short_profiles();
     realistic_bands();
     settle();
     start_streams();
@@ -1137,17 +1408,31 @@ module isfahan_bb_tb;
       expect_band(b, BREG_CHANNELS_ENABLED, enabled[b], "CHANNELS_ENABLED");
     run_samples(450);
 
-    // a 2-cycle core reset in mid-traffic
+    // a 2-cycle core reset in mid-traffic, with the host three words into a dump
+    out_mode = OUT_CUT_DUMP;
+    out_cut_words = 3;
+    out_dump_cut = 1'b0;
+    guard = 0;
+    while (!out_dump_cut && guard < 4000) begin
+      @(posedge clk_core);
+      guard++;
+    end
+    if (!out_dump_cut)
+      sb.error("no dump on host_out to cut before the 2-cycle reset");
     for (int b = 0; b < 4; b++)
       stream_on[b] = 1'b0;
     repeat (2) @(posedge clk_adc);
     @(posedge clk_core);
     core_reset_assert();
+    tag_begin(6);
     @(posedge clk_core);
     @(posedge clk_core);
     #0.1;
     release_cycle = cycle;
     core_reset_release(RESYNC_WORD);
+    wait_cycles(10);
+    out_mode = OUT_READY;
+    #0.1;
     words.delete();
     words.push_back(RESYNC_WORD);
     manual_send(words, first);
@@ -1163,6 +1448,12 @@ module isfahan_bb_tb;
     for (int b = 0; b < 4; b++)
       expect_band(b, BREG_CHANNELS_ENABLED, 0, "CHANNELS_ENABLED");
     write_short_profiles();
+    probe_start();
+    host_idle();
+    probe_finish("2-cycle core reset");
+    tag_finish("2-cycle core reset", '{0, 0, 0, 0});
+    for (int b = 0; b < 4; b++)
+      queue_stop(b, probe_channel);
     realistic_bands();
     settle();
     start_streams();
@@ -1183,6 +1474,7 @@ module isfahan_bb_tb;
     bit [63:0] words [$];
     longint first;
     longint release_cycle;
+    int count_before [4];
 
     bring_up();
     write_short_profiles();
@@ -1199,9 +1491,17 @@ module isfahan_bb_tb;
     for (int pulse = 0; pulse < 2; pulse++) begin
       stop_streams();
       expect_top(REG_SAMPLE_STATUS, 64'h0, "SAMPLE_STATUS");
+      for (int b = 0; b < 4; b++) begin
+        band_read(b, BREG_SAMPLE_COUNT, value);
+        count_before[b] = int'(value);
+        if (count_before[b] != sb.stream[b].count())
+          sb.error($sformatf("band %0d SAMPLE_COUNT reads %0d before the ADC reset, expected %0d", b, value,
+                             sb.stream[b].count()));
+      end
       @(posedge clk_adc);
       #2.1;
       rst_adc_n = 1'b0;
+      tag_begin(3);
       repeat (pulse == 0 ? 6 : 2) @(posedge clk_adc);
       #1.7;
       rst_adc_n = 1'b1;
@@ -1223,7 +1523,8 @@ module isfahan_bb_tb;
       while (value != 64'hF && cycle < release_cycle + 4000)
         top_read(REG_SAMPLE_STATUS, value);
       $display("bench: gap flags set %0d cycles after the ADC reset", cycle - release_cycle);
-      repeat (2) @(posedge clk_adc);
+      repeat (24) @(posedge clk_adc);
+      tag_finish(pulse == 0 ? "ADC reset" : "2-cycle ADC reset", count_before);
       start_streams();
       run_samples(450);
       expect_top(REG_SAMPLE_STATUS, 64'hF, "SAMPLE_STATUS");
@@ -1240,6 +1541,16 @@ module isfahan_bb_tb;
   task automatic test_backpressure();
     bit [63:0] value;
     bit [63:0] dropped;
+    bit [63:0] served;
+    bit [63:0] served_before;
+    bit [63:0] requests_dropped;
+    bit [63:0] requests_before;
+    int hold_start;
+    int reads_sent;
+    int kept;
+    int window;
+    int ended;
+    int needed;
     bit [63:0] counts [4];
     int passed_before [4];
     int offered_before [4];
@@ -1274,13 +1585,45 @@ module isfahan_bb_tb;
     if (!all_begun)
       sb.error("some channels never dumped before the backpressure");
 
+    // Host_out is held until more dumps have ended than the dump buffer, each band's staging and
+    // queue and every lane's dump register can keep. A dump is formed in the batch after the one
+    // in which it ends, so the reads wait two batches more.
+    top_read(REG_CODE_SERVED, served_before);
+    top_read(REG_CODE_DROPPED, requests_before);
+    expect_top(REG_DUMPS_DROPPED, 0, "DUMPS_DROPPED before the hold");
     sb.allow_skips = 1'b1;
     out_mode = OUT_HOLD;
-    run_samples(200);
+    hold_start = sb.stream[0].count();
+    kept = 64 + 4 * (lanes + 3);
+    window = 0;
+    ended = 0;
+    while (ended <= kept) begin
+      window += 16;
+      ended = 0;
+      for (int b = 0; b < 4; b++)
+        for (int c = 0; c < channels; c++)
+          if (sb.current[b][c] != null)
+            ended += window / (dump_samples(sb.current[b][c]) + 1);
+    end
+    run_samples(window + 2 * 128 + 32);
+    reads_sent = sb.stream[0].count();
+    $display("bench: reads sent %0d samples into the hold, after %0d dumps that the buffer and queues cannot keep",
+             reads_sent - hold_start, ended);
+
+    // a top and a band read behind the full buffer, with the channels running
     read_done = 1'b0;
     fork
       begin
-        top_read(REG_ID, value);
+        bit [63:0] id;
+        bit [63:0] threshold;
+        host_push(header(TYPE_TOP_READ, 0, 0, 0, 0, 46'(REG_ID)));
+        host_push(header(TYPE_BAND_READ, 0, 2, 0, 0, 46'(BREG_BLANK_THRESHOLD)));
+        wait_response(TYPE_TOP_READ_RESP, 0, REG_ID, id);
+        wait_response(TYPE_BAND_READ_RESP, 2, BREG_BLANK_THRESHOLD, threshold);
+        if (id != (ID_UPPER | lanes))
+          sb.error($sformatf("ID read behind the full buffer is %h", id));
+        if (threshold != 2800)
+          sb.error($sformatf("BLANK_THRESHOLD of band 2 read behind the full buffer is %0d", threshold));
         read_done = 1'b1;
       end
     join_none
@@ -1294,15 +1637,37 @@ module isfahan_bb_tb;
     out_mode = OUT_READY;
     run_samples(200);
     if (!read_done)
-      sb.error("the read response held behind the full buffer never arrived");
+      sb.error("the read responses held behind the full buffer never arrived");
     stop_streams();
     wait_cycles(3000);
+
+    // A channel asks for a half each time it moves 32 chips on. Requests that stop while the
+    // buffer is full leave the count short, and their channels starved.
+    top_read(REG_CODE_SERVED, served);
+    top_read(REG_CODE_DROPPED, requests_dropped);
+    needed = 0;
+    for (int b = 0; b < 4; b++)
+      for (int c = 0; c < channels; c++)
+        if (sb.current[b][c] != null)
+          needed += int'((longint'(sb.current[b][c].model.code_rate) *
+                          (sb.stream[b].count() - hold_start - 2 * 128)) >> 37);
+    $display("bench: from the hold on %0d refills were served and %0d requests dropped, %0d refills needed",
+             served - served_before, requests_dropped - requests_before, needed);
+    if (served - served_before < needed)
+      sb.error($sformatf("%0d refills served from the hold on, fewer than the %0d that the channels needed",
+                         served - served_before, needed));
+
+    // the buffer must have dropped a dump that was formed before the reads were sent
     top_read(REG_DUMPS_DROPPED, dropped);
-    $display("bench: %0d dumps dropped, %0d gaps seen", dropped, sb.dumps_skipped);
+    $display("bench: %0d dumps dropped, %0d gaps seen, the first ending at sample %0d", dropped,
+             sb.dumps_skipped, sb.first_skip_end);
     if (dropped == 0 || dropped < sb.dumps_skipped)
       sb.error($sformatf("DUMPS_DROPPED %0d with %0d dumps missing", dropped, sb.dumps_skipped));
+    if (sb.first_skip_end < 0 || 128 * ((sb.first_skip_end - 1) / 128 + 2) + 16 > reads_sent)
+      sb.error($sformatf("no dump was dropped before the reads were sent at sample %0d", reads_sent));
     for (int b = 0; b < 4; b++) begin
       expect_band(b, BREG_DUMPS_LOST, 0, "DUMPS_LOST");
+      expect_band(b, BREG_STARVED_DUMPS, 0, "STARVED_DUMPS");
       expect_band(b, BREG_SAMPLE_COUNT, sb.stream[b].count(), "SAMPLE_COUNT");
     end
 
@@ -1855,6 +2220,7 @@ module isfahan_bb_tb;
   endtask
 
 `include "isfahan_bb_tb_band.svh"
+`include "isfahan_bb_tb_refill.svh"
 
   // watchdog
   initial begin
@@ -1879,14 +2245,6 @@ module isfahan_bb_tb;
       for (int c = 0; c < 64; c++)
         generation_counter[b][c] = (b + c) & 3;
     sb.verbose = $test$plusargs("verbose");
-    // a diagnosis aid: +marker_kept=N models the N-th first-cycle sample as taken
-    for (int i = 0; i < 8; i++)
-      marker_kept[i] = 1'b0;
-    begin
-      int kept;
-      if ($value$plusargs("marker_kept=%d", kept))
-        marker_kept[kept] = 1'b1;
-    end
     void'($value$plusargs("max_errors=%d", sb.max_errors));
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
@@ -1909,6 +2267,7 @@ module isfahan_bb_tb;
       "codes": test_codes();
       "saturation": test_saturation();
       "registers": test_registers();
+      "refills": test_refills();
       default: sb.error($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

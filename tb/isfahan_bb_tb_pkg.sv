@@ -67,6 +67,7 @@ package isfahan_bb_tb_pkg;
     int max_errors;
     int dumps_checked;
     int dumps_skipped;
+    int first_skip_end;
     int starved_seen;
     int saturated_dumps;
     bit allow_skips;
@@ -84,6 +85,7 @@ package isfahan_bb_tb_pkg;
       max_errors = 30;
       dumps_checked = 0;
       dumps_skipped = 0;
+      first_skip_end = -1;
       starved_seen = 0;
       saturated_dumps = 0;
       allow_skips = 0;
@@ -233,6 +235,8 @@ package isfahan_bb_tb_pkg;
         if (allow_skips && wanted.end_index < got.end_index) begin
           run.skipped++;
           dumps_skipped++;
+          if (first_skip_end < 0 || wanted.end_index < first_skip_end)
+            first_skip_end = wanted.end_index;
           continue;
         end
         break;
