@@ -232,10 +232,12 @@ bb_band-equiv: build/bb_band/6_place.odb flow/netlist.tcl
 # sign-off command and continuous integration
 # CHECKS are the sign-off groups that CI runs on the sources at both levels.
 # The layout part takes the partition through placement, holds it to its
-# floorplan and scan targets, proves it equal to the RTL, and runs the early
-# sign-off on the placed partition and on the top's synthesized netlist.
+# floorplan, Vt and scan targets, flushes its chains, proves it equal to the
+# RTL, and runs the early sign-off on the placed partition and on the top's
+# synthesized netlist. The reset checks run on both levels' RTL, and each own
+# check is shown failing on its bad input.
 SIGNOFF ?= signoff
-CHECKS ?= lock,design,bench,mutants
+CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: check check-function check-layout tools-present early-bb_band early-isfahan_bb
 .PHONY: check-function-bb_band check-function-isfahan_bb
@@ -256,7 +258,8 @@ check-function-bb_band:
 check-function-isfahan_bb:
 	$(SIGNOFF) run signoff/isfahan_bb.toml --only $(CHECKS) --out build/signoff/check-isfahan_bb
 
-check-layout: bb_band-place bb_band-check test-check-floorplan bb_band-equiv early-bb_band early-isfahan_bb
+check-layout: bb_band-place bb_band-check test-check-floorplan bb_band-equiv early-bb_band early-isfahan_bb \
+  test-check-cells bb_band-scan-shift test-scan-shift bb_band-reset-x isfahan_bb-reset-x test-reset-x
 
 early-bb_band: build/bb_band/6_place.odb
 	$(SIGNOFF) run signoff/bb_band.toml --early build/bb_band/6_place.def
@@ -269,3 +272,169 @@ early-isfahan_bb: build/isfahan_bb/1_synth.v
 
 FORCE:
 .PHONY: FORCE
+
+# scan shift and reset simulations
+# Each level's netlist is flushed in shift mode, every chain at once, and its
+# RTL is reset and run with every control output watched for X. NETLIST is the
+# netlist to flush, one level a call. By default it is the routed one or,
+# while there is none, one written from the placed database. At the top the
+# partition's netlist, BAND_NETLIST, defines the four partitions. Results go
+# to CHECK_DIR/LEVEL.
+CHECK_DIR ?= build
+SIM_CELL_MODELS = $(sort $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v))
+SIM_CLOCK_GATE = $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+macro_models = $(foreach macro,$(1),rtl/macros/$(macro).v)
+
+level_netlist = $(or $(wildcard build/$(1)/final.v),$(CHECK_DIR)/$(1)/netlist/6_place.v)
+BAND_NETLIST ?= $(call level_netlist,bb_band)
+SCAN_NETLIST_bb_band = $(or $(NETLIST),$(call level_netlist,bb_band))
+SCAN_NETLIST_isfahan_bb = $(or $(NETLIST),$(call level_netlist,isfahan_bb)) $(BAND_NETLIST)
+
+$(CHECK_DIR)/%/netlist/6_place.v: build/%/6_place.odb scripts/scan_shift.tcl
+	@mkdir -p $(@D)
+	LEVEL=$* PLACED_DB=$< NETLIST_OUT=$@ $(call pnr_run,scripts/scan_shift.tcl) > $(@D)/6_place.log 2>&1
+
+# chain lengths come from the stitch records, the top's chains 0 to 31 from
+# the partition's, in band order
+SCAN_CHAINS_bb_band := 8
+SCAN_ARGS_bb_band = --stitch-log build/bb_band/logs/5_stitch.log \
+  --library $(call macro_models,$(MACROS_bb_band))
+SCAN_CHAINS_isfahan_bb := 37
+SCAN_ARGS_isfahan_bb = --stitch-log build/isfahan_bb/logs/5_stitch.log \
+  --blocks u_band_l1,u_band_l2,u_band_l5,u_band_e6 --block-stitch-log build/bb_band/logs/5_stitch.log \
+  --library $(call macro_models,$(MACROS_isfahan_bb) $(MACROS_bb_band)) --define SCAN_TOP
+SCAN_LOGS_bb_band := build/bb_band/logs/5_stitch.log
+SCAN_LOGS_isfahan_bb := build/isfahan_bb/logs/5_stitch.log build/bb_band/logs/5_stitch.log
+
+# level, netlists and folder
+scan_shift_check = python3 scripts/scan_shift.py --top $(1) --chains $(SCAN_CHAINS_$(1)) \
+  $(foreach netlist,$(2),--netlist $(netlist)) $(SCAN_ARGS_$(1)) --cells $(SIM_CELL_MODELS) \
+  --testbench tb/scan_shift_tb.sv --out $(3) --simulate '$(call sim_netlist_run,scan_shift_tb,$(3)/files.f)'
+
+# the RTL with the SRAM models and the kit's clock gate
+RESET_X_RTL_bb_band = $(RTL_bb_band)
+RESET_X_RTL_isfahan_bb = $(TOP_RTL) $(BB_BAND_RTL) $(COMMON_RTL)
+RESET_X_MODELS_bb_band = $(call macro_models,$(MACROS_bb_band)) $(SIM_CLOCK_GATE)
+RESET_X_MODELS_isfahan_bb = $(call macro_models,$(MACROS_isfahan_bb) $(MACROS_bb_band)) $(SIM_CLOCK_GATE)
+
+# level, RTL and folder; only an exit code of 0 with the testbench's pass
+# line passes
+reset_x_check = mkdir -p $(3) && \
+  printf '%s\n' +incdir+tb $(2) $(foreach model,$(RESET_X_MODELS_$(1)),'-v $(model)') tb/reset_x_$(1)_tb.sv > $(3)/files.f && \
+  start=$$(date +%s) && \
+  { $(call sim_run,reset_x_$(1)_tb,$(3)/files.f) > $(3)/sim.log 2>&1; echo "exit code $$?" >> $(3)/sim.log; } && \
+  grep -E '^(unknown|fault|RESET X|exit code)' $(3)/sim.log && echo "$$(( $$(date +%s) - start )) s" && \
+  grep -q '^exit code 0$$' $(3)/sim.log && grep -q '^RESET X PASS' $(3)/sim.log
+
+define check_rules
+.PHONY: $(1)-scan-shift $(1)-reset-x
+$(1)-scan-shift: $$(SCAN_NETLIST_$(1)) $$(SCAN_LOGS_$(1)) scripts/scan_shift.py tb/scan_shift_tb.sv
+	@echo "$(1) scan shift: $$(SCAN_NETLIST_$(1))"
+	@$$(call scan_shift_check,$(1),$$(SCAN_NETLIST_$(1)),$$(CHECK_DIR)/$(1)/scan_shift)
+
+$(1)-reset-x: $$(RESET_X_RTL_$(1)) tb/reset_x_$(1)_tb.sv tb/reset_x_unknown.svh
+	@echo "$(1) reset check"
+	@$$(call reset_x_check,$(1),$$(RESET_X_RTL_$(1)),$$(CHECK_DIR)/$(1)/reset_x)
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call check_rules,$(level))))
+
+# the shift check must fail on a partition netlist with two scan inputs of
+# chain 2 swapped and one of chain 5 tied low, in simulation, and pass the
+# other six chains
+SCAN_BAD_DIR = $(CHECK_DIR)/bb_band/scan_shift_bad
+.PHONY: test-scan-shift test-reset-x
+test-scan-shift: $(SCAN_NETLIST_bb_band) $(SCAN_LOGS_bb_band) tests/cases/bad_scan_chain.py scripts/scan_shift.py tb/scan_shift_tb.sv
+	@mkdir -p $(SCAN_BAD_DIR)
+	python3 tests/cases/bad_scan_chain.py $(SCAN_NETLIST_bb_band) bb_band $(SCAN_BAD_DIR)/netlist.v
+	@if $(call scan_shift_check,bb_band,$(SCAN_BAD_DIR)/netlist.v,$(SCAN_BAD_DIR)) > /dev/null; then \
+	  echo "the scan shift check passed broken chains"; exit 1; fi
+	@grep -E '^ +[25] .* FAIL fail,' $(SCAN_BAD_DIR)/report.txt
+	@test $$(grep -cE '^ +[0-9]+ .* PASS pass,' $(SCAN_BAD_DIR)/report.txt) -eq 6
+	@echo "the scan shift check failed chains 2 and 5 alone, as it must"
+
+# the reset check must fail on the partition with the dump link's packet
+# state left out of the reset
+RESET_BAD_DIR = $(CHECK_DIR)/bb_band/reset_x_bad
+test-reset-x: tests/cases/bad_reset.sh $(RESET_X_RTL_bb_band) tb/reset_x_bb_band_tb.sv
+	tests/cases/bad_reset.sh $(RESET_BAD_DIR)
+	@if $(call reset_x_check,bb_band,$(filter-out rtl/band/bb_dump_link.v,$(RESET_X_RTL_bb_band)) \
+	  $(RESET_BAD_DIR)/bb_dump_link.v,$(RESET_BAD_DIR)); then \
+	  echo "the reset check passed a dump link without its reset"; exit 1; fi
+	@grep -q '^unknown: dump_valid' $(RESET_BAD_DIR)/sim.log
+	@echo "the reset check failed the dump link without its reset, as it must"
+
+# sign-off
+# every level from its sources to GDS, then the sign-off command on the
+# partition and on the top, one whole run at a time, and the project's own
+# checks of what the command does not measure
+SIGNOFF_OUT := build/signoff
+SIGNOFF_ARGS ?=
+FLAT_CORNERS := SS FF
+# clock arrival at the registers on the partitions' port paths, as a distance
+# from the mean arrival over all clk_core registers (see the specification,
+# Timing margins)
+PORT_SKEW_PS ?= 60
+
+.PHONY: signoff signoff-bb_band signoff-isfahan_bb own-checks
+signoff: own-checks
+	@echo "signoff: both levels judged, own checks passed"
+
+signoff-bb_band: build/bb_band/11_final.odb build/bb_band/final.gds build/bb_band/11_final.png
+	$(SIGNOFF) run signoff/bb_band.toml $(SIGNOFF_ARGS)
+
+signoff-isfahan_bb: signoff-bb_band build/isfahan_bb/11_final.odb build/isfahan_bb/final.gds build/isfahan_bb/11_final.png
+	$(SIGNOFF) run signoff/isfahan_bb.toml $(SIGNOFF_ARGS)
+
+own-checks: signoff-isfahan_bb
+	$(MAKE) --no-print-directory -k floorplan-checks check-cells-bb_band check-cells-isfahan_bb \
+	  bb_band-scan-shift isfahan_bb-scan-shift bb_band-reset-x isfahan_bb-reset-x flat-timing \
+	  test-check-floorplan test-check-top-floorplan test-check-cells test-scan-shift test-reset-x test-flat-timing
+
+# the partition's floorplan targets on its placed layout, the top's on its
+# routed one, where the keep-out must hold no wire
+.PHONY: floorplan-checks
+floorplan-checks: build/bb_band/6_place.odb build/isfahan_bb/11_final.odb
+	LEVEL=bb_band CHECK_DEF=build/bb_band/6_place.def $(OPENROAD) -exit -no_splash scripts/check_floorplan.tcl
+	CHECK_DEF=build/isfahan_bb/11_final.def $(OPENROAD) -exit -no_splash scripts/check_top_floorplan.tcl
+
+# SLVT share and utilization of a level's routed layout
+.PHONY: check-cells-bb_band check-cells-isfahan_bb test-check-cells
+check-cells-bb_band check-cells-isfahan_bb: check-cells-%: build/%/11_final.odb scripts/check_cells.tcl
+	LEVEL=$* CHECK_DEF=build/$*/11_final.def $(OPENROAD) -exit -no_splash scripts/check_cells.tcl
+
+# the check must fail on the placed partition with its LVT cells turned SLVT
+test-check-cells: build/bb_band/6_place.odb tests/cases/slvt_heavy.tcl scripts/check_cells.tcl
+	@mkdir -p build/bb_band/tests
+	LEVEL=bb_band CHECK_DEF=build/bb_band/6_place.def BAD_DEF=build/bb_band/tests/slvt_heavy.def \
+	  $(OPENROAD) -exit -no_splash tests/cases/slvt_heavy.tcl > build/bb_band/tests/slvt_heavy_write.log 2>&1
+	@if LEVEL=bb_band CHECK_DEF=build/bb_band/tests/slvt_heavy.def \
+	  $(OPENROAD) -exit -no_splash scripts/check_cells.tcl > build/bb_band/tests/slvt_heavy.log 2>&1; then \
+	  echo "check_cells passed an SLVT-heavy layout"; exit 1; fi
+	@grep "^FAIL SLVT" build/bb_band/tests/slvt_heavy.log
+	@echo "check_cells failed the SLVT-heavy layout, as it must"
+
+# flat timing reads the netlists and parasitics that both levels' sign-off
+# runs extracted, at SS for setup and FF for hold
+.PHONY: flat-timing test-flat-timing
+flat_run = TOP_NETLIST=$(SIGNOFF_OUT)/isfahan_bb-base/layout/final.v \
+  BAND_NETLIST=$(SIGNOFF_OUT)/bb_band-base/layout/final.v \
+  TOP_SPEF=$(SIGNOFF_OUT)/isfahan_bb-base/parasitics/$(1).spef \
+  BAND_SPEF=$(SIGNOFF_OUT)/bb_band-base/parasitics/$(1).spef \
+  CORNER=$(1) FLAT_SDC=$(2) PORT_SKEW_PS=$(PORT_SKEW_PS) FLAT_REPORT=$(3).rpt \
+  sta -exit scripts/flat_timing.tcl > $(3).log 2>&1
+
+flat-timing:
+	@mkdir -p build/flat
+	@status=0; for corner in $(FLAT_CORNERS); do \
+	  $(call flat_run,$$corner,constraints/isfahan_bb/func.sdc,build/flat/flat_$$corner) || status=1; \
+	  grep -E "^(PASS|FAIL)" build/flat/flat_$$corner.log || { echo "flat timing at $$corner gave no verdict"; status=1; }; \
+	done; exit $$status
+
+# the check must fail when one partition's clock arrives 150 ps late
+test-flat-timing: tests/cases/flat_late_partition.sdc scripts/flat_timing.tcl
+	@mkdir -p build/flat
+	@if $(call flat_run,FF,tests/cases/flat_late_partition.sdc,build/flat/flat_late_partition); then \
+	  echo "flat timing passed a late partition clock"; exit 1; fi
+	@grep "^FAIL" build/flat/flat_late_partition.log
+	@echo "flat timing failed the late partition clock, as it must"

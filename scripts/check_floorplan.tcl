@@ -1,36 +1,17 @@
 source flow/lib/util.tcl
 source flow/$::env(LEVEL)/setup.tcl
 
-read_lef $tech_lef
-foreach lef $cell_lefs {
-  read_lef $lef
-}
-read_def $::env(CHECK_DEF)
+source scripts/check_lib.tcl
+read_checked_def
 
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set core [$block getCoreArea]
-set failures 0
-
-proc result {ok text} {
-  if {$ok} {
-    puts "PASS $text"
-  } else {
-    puts "FAIL $text"
-    incr ::failures
-  }
-}
-
-proc um {value} {
-  expr {double($value) / $::dbu}
-}
 
 # utilization
 set cell_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master getType] in {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}} continue
+  if {[$master getType] in {CORE_WELLTAP CORE_SPACER ENDCAP ENDCAP_PRE ENDCAP_POST}} continue
   set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
 set measured [expr {100.0 * $cell_area / ([um [$core dx]] * [um [$core dy]])}]
@@ -256,8 +237,4 @@ foreach inst [$block getInsts] {
   }
 }
 
-if {$failures} {
-  puts "check_floorplan: $failures failures"
-  exit 1
-}
-puts "check_floorplan: all checks pass"
+verdict check_floorplan

@@ -1,30 +1,11 @@
 source flow/lib/util.tcl
 source flow/isfahan_bb/setup.tcl
 
-read_lef $tech_lef
-foreach lef $cell_lefs {
-  read_lef $lef
-}
-read_def $::env(CHECK_DEF)
+source scripts/check_lib.tcl
+read_checked_def
 
-set block [ord::get_db_block]
 set tech [ord::get_db_tech]
-set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
-set failures 0
-
-proc result {ok text} {
-  if {$ok} {
-    puts "PASS $text"
-  } else {
-    puts "FAIL $text"
-    incr ::failures
-  }
-}
-
-proc um {value} {
-  expr {double($value) / $::dbu}
-}
 
 proc overlaps {box x0 y0 x1 y1} {
   expr {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1}
@@ -378,8 +359,4 @@ foreach net {VDD VSS} {
 }
 result [dict exists $pins_on M9] "supply pins on M9 for the bumps, all on: [lsort [dict keys $pins_on]]"
 
-if {$failures} {
-  puts "check_top_floorplan: $failures failed"
-  exit 1
-}
-puts "check_top_floorplan: all passed"
+verdict check_top_floorplan

@@ -70,3 +70,8 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains stitched after placement; the RTL drives the scan outputs low"
+
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "the test-mode pin of the integration plan; the partition has no asynchronous reset, clock mux or synchronizer bypass for it to select, so nothing inside reads it"

@@ -1,6 +1,9 @@
 include = "signoff/isfahan_bb.limits.toml"
 name = "isfahan_bb-$variant"
 design = "design.json"
+# the top reads four partitions' layouts in its GDS, so every check gets
+# three times the usual time
+patience = 3
 
 [vars]
 variant = "base"
@@ -126,3 +129,37 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains stitched after placement; the RTL drives the top's own scan outputs low"
+
+# clock-domain crossings, all at the sample FIFOs and the reset handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["fifo[*].u_fifo_read.read_gray", "fifo[*].u_fifo_write.write_gray"]
+reason = "Gray-coded FIFO pointers, one bit changing a sample; two flops into clk_adc, three into clk_core"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["fifo[*].u_fifo_write.drop_toggle"]
+reason = "a toggle for each sample dropped at a full FIFO, at most one every 20 clk_core cycles, counted on the core side"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reset.core_reset", "u_reset.adc_reset", "u_reset.core_ack_pipe[2]", "u_reset.adc_ack_pipe[3]"]
+reason = "reset handshake: each domain's reset and the other's acknowledge, held until seen, so a level crosses"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_reset.u_core_request.stage"]
+reason = "asynchronous core reset, synchronized in clk_core before it resets anything"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_adc_n"]
+to = ["u_reset.u_adc_request.stage"]
+reason = "asynchronous ADC reset, synchronized in clk_adc before it resets anything"
+
+[[crossing]]
+scheme = "qualified"
+from = ["fifo[*].u_fifo_write.entry[*].word"]
+to = ["fifo[*].u_fifo_read.sample_data"]
+reason = "FIFO words, written only while the read side cannot select them; the read address follows from the synchronized write pointer"
