@@ -18,6 +18,7 @@ proc report_corners {} {
 
 route
 extract_parasitics -for_timing -ext_model_file $rcx_rules
+read_constraints_again
 report_corners
 
 # hold on the extracted wires
@@ -40,5 +41,6 @@ save_stage 10_route
 # timing on the extracted wires, after the database is written, because
 # extraction drops the router's patches
 extract_parasitics -for_timing -ext_model_file $rcx_rules
+read_constraints_again
 report_corners
 record_stage 10_route 0 $drc

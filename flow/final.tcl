@@ -18,6 +18,7 @@ save_stage 11_final
 write_verilog -remove_cells [list $tap_cell {*}$fill_cells] $results/final.v
 
 extract_parasitics -for_timing -ext_model_file $rcx_rules
+read_constraints_again
 foreach corner {slow typical fast} {
   puts "$corner: setup [format %.1f [sta::worst_slack -max -corner $corner]] ps, hold [format %.1f [sta::worst_slack -min -corner $corner]] ps"
   report_checks -path_delay max -corner $corner -format full_clock_expanded -digits 1 > $results/reports/final_setup_$corner.rpt

@@ -20,6 +20,7 @@ global_route -allow_congestion -congestion_report_file $results/reports/congesti
 set messages [utl::redirectStringEnd]
 puts -nonewline $messages
 estimate_parasitics -global_routing
+read_constraints_again
 foreach corner {slow typical fast} {
   puts "$corner: setup [format %.1f [sta::worst_slack -max -corner $corner]] ps, hold [format %.1f [sta::worst_slack -min -corner $corner]] ps"
 }

@@ -64,6 +64,16 @@ proc load_built_stage {stage {corners single}} {
   set_propagated_clock [all_clocks]
 }
 
+# the port budgets count from the register nearest the mean clock arrival,
+# which is chosen as the constraints are read. once the wires are estimated
+# from routes or extracted, they are read again, so that the choice is the
+# one that sign-off makes on the extracted layout; chosen before, it stood
+# 18 ps later on the top's clk_adc tree and hid hold misses at the sample ports.
+proc read_constraints_again {} {
+  read_constraints $::sdc
+  set_propagated_clock [all_clocks]
+}
+
 proc save_stage {stage} {
   write_db $::results/$stage.odb
   write_def $::results/$stage.def
