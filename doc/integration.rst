@@ -2,12 +2,13 @@ Integration
 ===========
 
 ``isfahan_bb`` is a hard block of 512.78 x 256.40 um with four band
-partitions inside. The outline is derived from the placed partition and will
-be fixed at RTL freeze, which has not been declared. The block takes samples
-from the four RF front-ends on its south edge and talks to the navigation
-processor over the host link on its north edge. The chip's clock-synthesizer
-PLL sits in a keep-out at the middle of the south edge. The base and ECO
-revisions have the same outline, pins, clocks and power grid.
+partitions inside. The outline is derived from the placed partition and is
+fixed with the RTL freeze (see RTL freeze in :doc:`specification`). The
+block takes samples from the four RF front-ends on its south edge and talks
+to the navigation processor over the host link on its north edge. The
+chip's clock-synthesizer PLL sits in a keep-out at the middle of the south
+edge. The base and ECO revisions have the same outline, pins, clocks and
+power grid.
 
 Outline and layers
 ------------------

@@ -1122,9 +1122,36 @@ Summary
      - counted at each level
      - at most 35%
 
-RTL freeze has not been declared. The outline joins the sign-off limits at
-freeze. The figures above that pass through a macro rest on typical-only
-macro models, and the measured figures are kept with the runs.
+The figures above that pass through a macro rest on typical-only macro
+models, and the measured figures are kept with the runs.
+
+RTL freeze
+----------
+
+The RTL of both levels is frozen at commit ``1dd937d``, after the first full
+pass through layout and sign-off and the second review's cases (R12 to R17
+in :doc:`design_review`). A later change to a file in ``rtl/`` needs a reason
+from a report, a review or a failing test, and is recorded in ``runs/``. The
+outlines below are frozen with it, and each level's sign-off configuration
+holds its die area as a goal.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Die (um)
+     - Core (um)
+     - Derived from
+   * - ``bb_band``
+     - 143.15 x 97.20
+     - 140.99 x 95.04
+     - the synthesized cells at the size of their scan twins and the four
+       macros at 52% utilization and 1.5:1 (see `Partition outline`_)
+   * - ``isfahan_bb``
+     - 512.78 x 256.40
+     - the die less the keep-out and macro halos
+     - two rows of partitions with the spine, the south strip and the north
+       margin, at 2:1 (see `Top outline`_)
 
 Revisions
 ---------

@@ -75,3 +75,9 @@ reason = "scan flops are swapped in and chains stitched after placement; the RTL
 what = "unread_input"
 names = ["scan_mode"]
 reason = "the test-mode pin of the integration plan; the partition has no asynchronous reset, clock mux or synchronizer bypass for it to select, so nothing inside reads it"
+
+# the die outline, frozen with the RTL (see the specification, RTL freeze)
+[[goal]]
+figure = "die_area_um2"
+min = 13900
+max = 13930

@@ -163,3 +163,9 @@ scheme = "qualified"
 from = ["fifo[*].u_fifo_write.entry[*].word"]
 to = ["fifo[*].u_fifo_read.sample_data"]
 reason = "FIFO words, written only while the read side cannot select them; the read address follows from the synchronized write pointer"
+
+# the die outline, frozen with the RTL (see the specification, RTL freeze)
+[[goal]]
+figure = "die_area_um2"
+min = 131400
+max = 131550
