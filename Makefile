@@ -306,6 +306,10 @@ SCAN_ARGS_isfahan_bb = --stitch-log build/isfahan_bb/logs/5_stitch.log \
 SCAN_LOGS_bb_band := build/bb_band/logs/5_stitch.log
 SCAN_LOGS_isfahan_bb := build/isfahan_bb/logs/5_stitch.log build/bb_band/logs/5_stitch.log
 
+# the stitch records come with the stitched databases
+$(foreach level,$(LEVELS),build/$(level)/logs/5_stitch.log): build/%/logs/5_stitch.log: build/%/5_stitch.odb
+	@test -f $@
+
 # level, netlists and folder
 scan_shift_check = python3 scripts/scan_shift.py --top $(1) --chains $(SCAN_CHAINS_$(1)) \
   $(foreach netlist,$(2),--netlist $(netlist)) $(SCAN_ARGS_$(1)) --cells $(SIM_CELL_MODELS) \
