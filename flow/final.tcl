@@ -14,6 +14,20 @@ drt::check_drc -output_file $results/reports/final_drc.rpt
 set drc [route_violations $results/reports/final_drc.rpt]
 puts "violations: $drc"
 
+# the partition's pin strip blockages guide the router only. they draw no
+# metal, but a check of the rules on the database would take them for wires
+# beside the pins, so the final database leaves them out.
+if {[info exists pin_strip]} {
+  set block [ord::get_db_block]
+  set strip_top [expr {[[$block getDieArea] yMin] + [ord::microns_to_dbu $pin_strip]}]
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[[$box getTechLayer] getName] eq "M5" && [$box yMax] <= $strip_top} {
+      odb::dbObstruction_destroy $obstruction
+    }
+  }
+}
+
 save_stage 11_final
 write_verilog -remove_cells [list $tap_cell {*}$fill_cells] $results/final.v
 
