@@ -511,14 +511,22 @@ module isfahan_bb_tb;
     end
   endfunction
 
+  // the host takes nothing from host_out before the first release of the
+  // core reset at power-up, when the outputs still hold whatever state the
+  // registers came up in
+  bit host_started;
+
+  initial
+    host_started = 1'b0;
+
   always @(posedge clk_core) begin
     bit taken;
-    taken = host_out_valid === 1'b1 && host_out_ready === 1'b1;
+    taken = host_started && host_out_valid === 1'b1 && host_out_ready === 1'b1;
     if (taken)
       take_word(host_out_data);
     case (out_mode)
       OUT_READY:
-        host_out_ready <= 1'b1;
+        host_out_ready <= host_started;
       OUT_HOLD:
         host_out_ready <= 1'b0;
       // ready in one cycle of four, from a generator of its own so that the
@@ -913,6 +921,7 @@ module isfahan_bb_tb;
   task automatic core_reset_release(bit [63:0] first_word);
     rst_core_n = 1'b1;
     core_in_reset = 1'b0;
+    host_started = 1'b1;
     ready_low_until = cycle + 64;
     epoch_period = EPOCH_PERIOD_RESET;
     epoch_base_cycle = cycle;
