@@ -139,7 +139,7 @@ GDS_CELLS_$(1) = $$(KIT_GDS)
 build/$(1)/final.gds: build/$(1)/11_final.odb flow/gds.py
 	$$(call run_stage,$(1),12_gds,klayout -zz -rd tech=$$(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  -rd lefs="$$(GDS_LEFS_$(1))" -rd layout_def=build/$(1)/11_final.def -rd cell_gds="$$(GDS_CELLS_$(1))" \
-	  -rd top=$(1) -rd allow_empty='$$(GDS_ALLOW_EMPTY)' -rd out=$$@ -r flow/gds.py)
+	  -rd top=$(1) -rd allow_empty='$$(GDS_ALLOW_EMPTY)' -rd blocks='$$(GDS_BLOCKS_$(1))' -rd out=$$@ -r flow/gds.py)
 
 # routed picture
 build/$(1)/11_final.png: build/$(1)/11_final.odb flow/image.tcl scripts/small_png.py

@@ -29,6 +29,38 @@ merge.cell_conflict_resolution = pya.LoadLayoutOptions.OverwriteCell
 for path in cell_gds.split():
     layout.read(path, merge)
 
+# a hardened block placed mirrored (FS) comes out of the DEF reader one block
+# height below its place, so each block instance is moved until its box's
+# lower left corner is the DEF's location, as DEF defines it
+placed = {}
+if blocks:
+    pattern = re.compile(r"^\s*-\s+(\S+)\s+(\S+)\s+\+\s+(?:FIXED|PLACED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)")
+    units = 1000
+    with open(layout_def) as text:
+        for line in text:
+            match = re.match(r"^UNITS DISTANCE MICRONS (\d+)", line)
+            if match:
+                units = int(match.group(1))
+            match = pattern.match(line)
+            if match and match.group(2) in blocks.split():
+                placed.setdefault(match.group(2), []).append(
+                    (int(match.group(3)) / units, int(match.group(4)) / units, match.group(5).startswith("F")))
+top_cell = layout.cell(top_index)
+for inst in list(top_cell.each_inst()):
+    name = inst.cell.name
+    if name not in placed:
+        continue
+    box = inst.dbbox()
+    mirrored = inst.dcplx_trans.is_mirror()
+    wanted = [spot for spot in placed[name] if abs(spot[0] - box.left) < 0.001 and spot[2] == mirrored]
+    if len(wanted) != 1:
+        print(f"error: {name} at {box.left}, {box.bottom} has no single DEF location")
+        sys.exit(1)
+    shift = wanted[0][1] - box.bottom
+    if abs(shift) > 0.0005:
+        inst.transform(pya.DTrans(0.0, shift))
+        print(f"note: {name} at x = {box.left} moved by {shift:.3f} um to its DEF location")
+
 result = pya.Layout()
 result.dbu = layout.dbu
 result.create_cell(top).copy_tree(layout.cell(top))

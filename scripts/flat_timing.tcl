@@ -58,12 +58,22 @@ proc place_of {pin} {
   return top
 }
 
-# a port has no cell, and a macro or partition pin no clock pin of its own
+# the clock pin of the register that a path starts or ends at. ports and
+# SRAMs are left out, as in the sign-off command's port skew.
+set register_clock_pins [dict create]
+foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock"] {
+  dict set register_clock_pins [get_full_name [get_cells -of_objects $pin]] $pin
+}
+
 proc register_clock_pin {pin} {
   if {[catch {get_cells -of_objects $pin} cell] || $cell eq ""} {
     return ""
   }
-  lindex [get_pins -of_objects $cell -filter "is_clock"] 0
+  set name [get_full_name $cell]
+  if {![dict exists $::register_clock_pins $name]} {
+    return ""
+  }
+  dict get $::register_clock_pins $name
 }
 
 set check [expr {$corner eq "FF" ? "min" : "max"}]

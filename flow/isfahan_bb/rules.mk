@@ -26,6 +26,7 @@ build/isfahan_bb/8_hold.inputs: $(BAND_LIB_FAST)
 # the partitions' GDS is merged into the top's
 GDS_LEFS_isfahan_bb += $(BAND_LEF)
 GDS_CELLS_isfahan_bb += $(BAND_GDS)
+GDS_BLOCKS_isfahan_bb := bb_band
 build/isfahan_bb/final.gds: $(BAND_LEF) $(BAND_GDS)
 
 # floorplan targets of the placed top
