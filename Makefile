@@ -375,9 +375,9 @@ test-reset-x: tests/cases/bad_reset.sh $(RESET_X_RTL_bb_band) tb/reset_x_bb_band
 SIGNOFF_OUT := build/signoff
 SIGNOFF_ARGS ?=
 FLAT_CORNERS := SS FF
-# clock arrival at the registers on the partitions' port paths, as a distance
-# from the mean arrival over all clk_core registers (see the specification,
-# Timing margins)
+# clock arrival at the registers of paths across a partition's edge, as a
+# distance from the mean arrival over all clk_core registers (see the
+# specification, Timing margins)
 PORT_SKEW_PS ?= 60
 
 .PHONY: signoff signoff-bb_band signoff-isfahan_bb own-checks

@@ -995,6 +995,12 @@ every figure through a macro at SS or FF is an estimate. Hold inside a block
 reads up to 6 ps worse in flat timing, so the partition is to repair hold to
 8 + 6 = 14 ps once its clock tree is built.
 
+The port budgets of both levels count from the mean clock arrival at their
+own registers, so across a partition's edge the registers at both ends must
+be clocked near the mean of all ``clk_core`` registers. Flat timing holds
+them within 60 ps of it, about 6% of the period and under a fifth of each
+side's 342 ps budget, and judges the paths between them by their flat slack.
+
 IR drop
 ~~~~~~~
 
