@@ -111,6 +111,66 @@ the die. Commit is the one whose files reproduce the run; runs marked
      - 6
      - 131,476
      - working tree
+   * - :doc:`007-first-full-pass`, trial with the pin strip blockages at full width
+     - bb_band
+     - GDS
+     - +28.4
+     - 0
+     - +7.8 (worst of SS, TT, FF)
+     - 0
+     - 356, then 78 at half the clearance
+     - 13,920
+     - working tree
+   * - :doc:`007-first-full-pass`, trial, hold margin 4 ps, test-port trees
+     - isfahan_bb
+     - GDS
+     - +135.9
+     - 0
+     - +4.6 (FF; sign-off -3.5 at FF)
+     - 40 at global route
+     - 0
+     - 131,476
+     - working tree
+   * - :doc:`007-first-full-pass`
+     - bb_band
+     - GDS
+     - +30.5
+     - 0
+     - +7.9 (FF)
+     - 0
+     - 0
+     - 13,920
+     - d57e109
+   * - :doc:`007-first-full-pass`
+     - isfahan_bb
+     - GDS
+     - +73.4
+     - 0
+     - +9.4 (FF)
+     - 55 at global route, 0 after
+     - 0
+     - 131,476
+     - d57e109
+   * - :doc:`008-signoff`, whole sign-off run
+     - bb_band
+     - sign-off, FAIL (gatesim)
+     - +36.9
+     - 0
+     - +7.2
+     - 0
+     - 0 (deck: 258 rules, none failed)
+     - 13,920
+     - d57e109
+   * - :doc:`008-signoff`, whole sign-off run
+     - isfahan_bb
+     - sign-off, FAIL (ir, drc, lvs, levels)
+     - +85.5
+     - 0
+     - +9.7
+     - 0
+     - 59 of 61 deck items failed on the misplaced partitions
+     - 131,478
+     - f7a02bf
 
 Records without layout figures: :doc:`004-bench` (the testbench against the
 RTL, and the faults it found) and :doc:`006-mutants` (mutant runs at both
