@@ -84,9 +84,17 @@ The GDS merge had placed the two mirrored partitions (L1/E1 and E6) one
 block height, 97.2 um, below their places: the DEF reader took the DEF
 location of an FS block as its origin. They then overlapped the south strip,
 which is where the DRC markers lie. The merge now moves each block instance
-to its DEF place (commit ``577e232``). An ``lvs``-only run on the corrected
-GDS passed 7 of 7 items; its ``drc`` part had not finished when this record
-was written.
+to its DEF place (commit ``577e232``). A run of ``lvs`` and ``drc`` alone on
+the corrected GDS passed ``lvs`` (7 of 7) and left 8 markers in ``drc``::
+
+    FAIL  drc          3 of 4 items passed
+          fail rule/V4.S.1-2-3: 8 of 'Min. spacing between V4 : 33nm' at (298.24, 150.80),
+          (205.64, 150.80), (205.21, 150.80) and 5 more
+          note: the deck ran on 271 of the die's 1352 windows
+
+They lie on the pin edge of the two north partitions, where the top's wires
+land on the partition pins; the deck sampled a fifth of the die, so more may
+stand elsewhere on that edge. Not yet diagnosed.
 
 The drop is highest at the two macros against the die's west and east edges,
 29 um and 42 um beyond the nearest bump of their rail. It is open; the bump

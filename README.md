@@ -58,8 +58,8 @@ on both levels. Open, each with its figure in `signoff/pending`:
   fixed after its whole run (a gatesim-only run then passed), and with it the
   top's `levels` check,
 - the top's GDS of that run, which held the mirrored partitions one block
-  height too low; the merge is fixed and LVS on the new GDS passes, while
-  DRC on it is still to be run,
+  height too low; the merge is fixed, LVS on the new GDS passes, and DRC on
+  it leaves 8 V4 spacing markers at the north partitions' pin edge,
 - static IR drop at the top, 3.50% on VDD against 2%, at the SRAMs on the
   die's west and east edges,
 - global-route overflow north of the PLL keep-out (55 tracks), which
