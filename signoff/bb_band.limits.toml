@@ -29,3 +29,10 @@ top_supply_layer = "M6"
 # analysis power per macro: 2 mW for 64x256 and 256x128, 1 mW for the others
 [power]
 macro_mw = { fakeram7_64x256 = 2.0, fakeram7_128x64 = 1.0, fakeram7_256x32 = 1.0, fakeregfile_32x46 = 1.0 }
+
+# die outline, frozen with the RTL: the synthesized cells and the four macros
+# at 52% utilization and 1.5:1, 143.15 x 97.20 um
+[[goal]]
+figure = "die_area_um2"
+min = 13640
+max = 14200

@@ -55,3 +55,10 @@ top_supply_layer = "M9"
 # analysis power per macro: 2 mW for 64x256 and 256x128, 1 mW for the others
 [power]
 macro_mw = { fakeram_256x128 = 2.0, fakeram_256x64 = 1.0 }
+
+# die outline, frozen with the RTL: two rows of partitions with the spine,
+# the south strip and the north margin at 2:1, 512.78 x 256.40 um
+[[goal]]
+figure = "die_area_um2"
+min = 128850
+max = 134100
