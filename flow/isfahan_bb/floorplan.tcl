@@ -101,14 +101,21 @@ check_macro_placement $macro_halo
 # FIFO write sides
 # Their registers are held in the strip beside the sample ports, bands 0 and 1
 # west of the keep-out and bands 2 and 3 east of it, so that no sample bus
-# crosses the narrow gap between the keep-out and the south row. Their gates
-# follow. The units of the wings are not fenced: the code server, decoder and
-# merger meet the partitions' ports on the spine, and a fence in the wings
-# cost a quarter more cells in repair.
+# crosses the narrow gap between the keep-out and the south row. The units of
+# the wings are not fenced: the code server, decoder and merger meet the
+# partitions' ports on the spine, and a fence in the wings cost a quarter more
+# cells in repair.
+# Legalization moves every cell outside a group out of its fence. The gates
+# behind the registers, the read multiplexer among them, therefore join the
+# group, and the strip's top rows stay outside the fence for the port,
+# clock and repair buffers of the write sides. With the whole strip fenced and
+# the gates left out, they all went to the rows over the keep-out and the
+# channel's mouth, and the entry words crossed the gap to them.
 set strip_top [expr {$south_y - $macro_halo}]
+set fence_top [expr {$strip_top - $strip_reserve}]
 set strip_sides [list \
-  west [list 0 0 [expr {$die_width / 2 - $keepout_width / 2 - $macro_halo}] $strip_top] {0 1} \
-  east [list [expr {$die_width / 2 + $keepout_width / 2 + $macro_halo}] 0 $die_width $strip_top] {2 3}]
+  west [list 0 0 [expr {$die_width / 2 - $keepout_width / 2 - $macro_halo}] $fence_top] {0 1} \
+  east [list [expr {$die_width / 2 + $keepout_width / 2 + $macro_halo}] 0 $die_width $fence_top] {2 3}]
 foreach {side box bands} $strip_sides {
   set region [odb::dbRegion_create $block strip_$side]
   $region setRegionType INCLUSIVE
@@ -119,7 +126,27 @@ foreach {side box bands} $strip_sides {
       $write_sides addInst $inst
     }
   }
-  puts "strip $side: [llength [$write_sides getInsts]] cells of the FIFO write sides of bands $bands"
+  set registers [llength [$write_sides getInsts]]
+
+  # gates driven by the write sides, up to the next register
+  set front [$write_sides getInsts]
+  while {[llength $front] > 0} {
+    set next {}
+    foreach inst $front {
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        foreach sink [[$iterm getNet] getITerms] {
+          set load [$sink getInst]
+          set master [$load getMaster]
+          if {[$load getGroup] ne "NULL" || [$master isBlock] || [$master isSequential]} continue
+          $write_sides addInst $load
+          lappend next $load
+        }
+      }
+    }
+    set front $next
+  }
+  puts "strip $side: $registers named cells and [expr {[llength [$write_sides getInsts]] - $registers}] gates of the FIFO write sides of bands $bands"
 }
 
 # PLL keep-out
@@ -135,14 +162,25 @@ foreach layer [$tech getLayers] {
   }
 }
 
+# channel between the south partitions
+# The placer fills it with the cells that join the strips to the spine, and
+# their wires from the east strip crowd the gap above the keep-out. A soft
+# blockage keeps the placer out and lets repair and the clock trees buffer
+# in it.
+set channel [list [expr {$west_x + $band_width}] $keepout_height $east_x [expr {$south_y + $band_height}]]
+set channel_blockage [odb::dbBlockage_create $block {*}[lmap value $channel { ord::microns_to_dbu $value }]]
+$channel_blockage setSoft
+
 # rows and taps
 # cut_rows leaves rows under a placement blockage, so the rows that cross the
-# keep-out are cut here, a halo short of it; cut_rows then clears the macros.
+# keep-out are cut here, a halo short of it, up to the south row, so that the
+# gap above the keep-out holds wires alone. cut_rows then clears the macros.
 lassign $keepout keepout_left keepout_bottom keepout_right keepout_top
 set halo [ord::microns_to_dbu $macro_halo]
+set south_row [ord::microns_to_dbu $south_y]
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[$box yMin] >= $keepout_top + $halo || [$box xMax] <= $keepout_left || [$box xMin] >= $keepout_right} continue
+  if {[$box yMin] >= $south_row || [$box xMax] <= $keepout_left || [$box xMin] >= $keepout_right} continue
   set name [$row getName]
   set site [$row getSite]
   set orientation [$row getOrient]

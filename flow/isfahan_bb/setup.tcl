@@ -54,6 +54,8 @@ set min_wing 80.0
 set band_channel 12.0
 set spine 24.0
 set strip 30.0
+# rows at the strip's top outside the write sides' fence
+set strip_reserve 4.32
 set north_margin 8.0
 set code_channel 20.0
 set macro_halo 2.0
