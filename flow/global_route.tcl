@@ -4,6 +4,9 @@ source flow/$::env(LEVEL)/setup.tcl
 load_built_stage 8_hold both
 set_routing_layers -signal $min_routing_layer-$signal_top_layer -clock $clock_layers
 set_global_routing_layer_adjustment $min_routing_layer-$signal_top_layer $routing_adjustment
+if {[info exists upper_routing_adjustment]} {
+  set_global_routing_layer_adjustment $upper_routing_layers $upper_routing_adjustment
+}
 
 # overflow of the last congestion table
 proc route_overflow {messages} {

@@ -88,7 +88,10 @@ set scan_domains {clk_core {32 33 34 35} clk_adc {36}}
 set scan_last_avoid {*.stage\\\[0\\\]*}
 
 # placement
-set place_density 0.60
+# the tree and hold repair add about 8 points in the spine, where the
+# merger's stages sit; placed at 0.6 they ended near 68% and global routing
+# overflowed at the strap columns there
+set place_density 0.50
 set slvt_limit 35
 
 # clock tree
@@ -123,6 +126,11 @@ set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4x
 # rules' values
 set layer_rc {M8 8.4e-3 1.47e-1 M9 8.9e-3 1.47e-1}
 set routing_adjustment 0.15
+# M6 and M7 carry no cell pins, and the straps already take 7 points of each.
+# At 0.15 the spine ended a track over on 18 gcell edges, each where it
+# crosses an M5 strap, whose via stacks down to the rails narrow M2 and M4.
+set upper_routing_layers M6-M7
+set upper_routing_adjustment 0.10
 set route_iterations 64
 set rcx_rules $platform/rcx_patterns.rules
 # fillers of every threshold, since a gap takes the implant of its neighbours
