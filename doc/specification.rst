@@ -832,6 +832,117 @@ over the east wing. The pin order is given in :doc:`integration`.
 Sizes and margins
 -----------------
 
+Cells by unit
+~~~~~~~~~~~~~
+
+The requirements estimated 24,000 cells for the partition and 13,000 for the
+top's own logic. With ``LANES`` = 3 the flat synthesis gives the partition
+26,716 cells and its four macros, and the top 20,488 cells beside its six
+SRAMs and the four partitions. The table counts each unit with its module
+kept whole in synthesis, which gives 5% more cells than the flat netlist
+(28,133 and 21,454, macros included), because no logic is merged across a
+unit's ports. The registers are the same in both but for 8 at the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Unit
+     - Cells
+     - Registers
+     - Macros
+   * - ``bb_band``
+     - front end (whitening filter 6,672, blanker 411, requantizer 163)
+     - 7,274
+     - 1,768
+     - 1
+   * - ``bb_band``
+     - correlator lanes, three of about 4,500
+     - 13,515
+     - 3,435
+     -
+   * - ``bb_band``
+     - channel sequencer, with the state and accumulator ports (1,649)
+     - 4,252
+     - 1,029
+     - 2
+   * - ``bb_band``
+     - command link
+     - 1,307
+     - 482
+     -
+   * - ``bb_band``
+     - dump link
+     - 957
+     - 159
+     -
+   * - ``bb_band``
+     - history ring
+     - 755
+     - 233
+     - 1
+   * - ``bb_band``
+     - band registers and glue
+     - 73
+     - 27
+     -
+   * - ``isfahan_bb``
+     - code server: refill logic 4,904, four code memories with their read
+       registers 1,556, four request queues 1,099, LFSR steps 971, LFSR store
+       197
+     - 8,747
+     - 2,779
+     - 5
+   * - ``isfahan_bb``
+     - dump merger: merge logic and output entries 3,635, four input stages
+       2,017, dump buffer 197
+     - 5,861
+     - 2,173
+     - 1
+   * - ``isfahan_bb``
+     - configuration decoder: decoder and queue 1,148, four command senders
+       1,944
+     - 3,099
+     - 1,315
+     -
+   * - ``isfahan_bb``
+     - top registers
+     - 1,111
+     - 222
+     -
+   * - ``isfahan_bb``
+     - sample FIFOs, four write sides of 382 and four read sides of about 153
+     - 2,140
+     - 1,064
+     -
+   * - ``isfahan_bb``
+     - epoch timer and reset control
+     - 484
+     - 118
+     -
+   * - ``isfahan_bb``
+     - partitions and glue
+     - 12
+     -
+     - 4
+
+The partition is 11% over its estimate, spread over its units. The top is
+58% over, and its storage makes the difference. It holds 7,663 registers, 37%
+of its cells, and 5,676 of them are words in queues and buffers:
+
+- the merger's four band stages (1,664) and output entries (256)
+- the code server's channel profiles (768), request queues (584) and code
+  memory read registers (516)
+- the decoder's command senders (796) and queue entries (256)
+- the sample FIFO words (836)
+
+Every register is an SDFH scan flop, which gives only ``QN``, and a register
+that holds its value needs a multiplexer in front, so a stored bit costs about
+two cells beside the flop. The flat top netlist has 4,207 inverters and 3,727
+AO32 and OA332 gates, which with the registers make 76% of its cells. The
+routed top carries 31,423 cells, and its growth in layout is kept with the
+runs.
+
 Partition outline
 ~~~~~~~~~~~~~~~~~
 
