@@ -54,6 +54,9 @@ endef
 
 layout = LEVEL=$(1) $(call pnr_run,$(2))
 
+# the routed stages may extract their layout in an OpenROAD session of its own
+EXTRACT_FLOW := flow/lib/extract.tcl flow/extract.tcl
+
 define level_rules
 build/$(1)/%: MACROS = $(MACROS_$(1))
 FLOW_$(1) := flow/lib/util.tcl flow/lib/scan.tcl flow/$(1)/setup.tcl constraints/$(1)/func.sdc
@@ -122,12 +125,12 @@ build/$(1)/9_global_route.inputs: FORCE build/$(1)/8_hold.odb flow/global_route.
 build/$(1)/9_global_route.odb: build/$(1)/9_global_route.inputs
 	$$(call run_stage,$(1),9_global_route,$$(call layout,$(1),flow/global_route.tcl))
 
-build/$(1)/10_route.inputs: FORCE build/$(1)/9_global_route.odb flow/detail_route.tcl $$(FLOW_$(1)) tools/tools.mk
+build/$(1)/10_route.inputs: FORCE build/$(1)/9_global_route.odb flow/detail_route.tcl $$(EXTRACT_FLOW) $$(FLOW_$(1)) tools/tools.mk
 	$$(call stamp,$$(THREADS))
 build/$(1)/10_route.odb: build/$(1)/10_route.inputs
 	$$(call run_stage,$(1),10_route,$$(call layout,$(1),flow/detail_route.tcl))
 
-build/$(1)/11_final.inputs: FORCE build/$(1)/10_route.odb flow/final.tcl $$(FLOW_$(1)) tools/tools.mk
+build/$(1)/11_final.inputs: FORCE build/$(1)/10_route.odb flow/final.tcl $$(EXTRACT_FLOW) $$(FLOW_$(1)) tools/tools.mk
 	$$(call stamp,$$(THREADS))
 build/$(1)/11_final.odb build/$(1)/final.v &: build/$(1)/11_final.inputs
 	$$(call run_stage,$(1),11_final,$$(call layout,$(1),flow/final.tcl))

@@ -1,5 +1,6 @@
 source flow/lib/util.tcl
 source flow/$::env(LEVEL)/setup.tcl
+source flow/lib/extract.tcl
 
 load_built_stage 9_global_route both
 set_routing_layers -signal $min_routing_layer-$signal_top_layer -clock $clock_layers
@@ -17,7 +18,7 @@ proc report_corners {} {
 }
 
 route
-extract_parasitics -for_timing -ext_model_file $rcx_rules
+extract_routed $results/10_route_unrepaired.def 1
 read_constraints_again
 report_corners
 
@@ -40,7 +41,7 @@ save_stage 10_route
 
 # timing on the extracted wires, after the database is written, because
 # extraction drops the router's patches
-extract_parasitics -for_timing -ext_model_file $rcx_rules
+extract_routed $results/10_route.def
 read_constraints_again
 report_corners
 record_stage 10_route 0 $drc

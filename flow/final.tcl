@@ -1,5 +1,6 @@
 source flow/lib/util.tcl
 source flow/$::env(LEVEL)/setup.tcl
+source flow/lib/extract.tcl
 
 load_built_stage 10_route both
 
@@ -31,7 +32,7 @@ if {[info exists pin_strip]} {
 save_stage 11_final
 write_verilog -remove_cells [list $tap_cell {*}$fill_cells] $results/final.v
 
-extract_parasitics -for_timing -ext_model_file $rcx_rules
+extract_routed $results/11_final.def
 read_constraints_again
 foreach corner {slow typical fast} {
   puts "$corner: setup [format %.1f [sta::worst_slack -max -corner $corner]] ps, hold [format %.1f [sta::worst_slack -min -corner $corner]] ps"

@@ -133,6 +133,10 @@ set upper_routing_layers M6-M7
 set upper_routing_adjustment 0.10
 set route_iterations 64
 set rcx_rules $platform/rcx_patterns.rules
+# the routed layout is extracted by OpenROAD's extractor, as sign-off does,
+# with the cut resistances in ohms that sign-off sets
+set signoff_extraction 1
+set cut_resistance {V0 0.0 V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3}
 # fillers of every threshold, since a gap takes the implant of its neighbours
 set fill_cells {}
 foreach vt {L R SL} {
