@@ -1106,6 +1106,13 @@ every figure through a macro at SS or FF is an estimate. Hold inside a block
 reads up to 6 ps worse in flat timing, so the partition is to repair hold to
 8 + 6 = 14 ps once its clock tree is built.
 
+The top repairs hold to 8 + 4 = 12 ps once its clock tree is built. Its
+routed layout is extracted as sign-off extracts it, and the flow then reads
+no hold end more than 3.9 ps above sign-off at any corner, as measured in the
+run record Hold margin at the top on sign-off's extraction. That difference
+is confined to ports, whose budget counts from a reference register that the
+flow chooses over all corners at once and sign-off at each corner alone.
+
 The port budgets of both levels count from the mean clock arrival at their
 own registers, so across a partition's edge the registers at both ends must
 be clocked near the mean of all ``clk_core`` registers. Flat timing holds
@@ -1230,7 +1237,8 @@ Summary
      - 29.3 ps
      - 3% of the period
    * - hold margin
-     - 14 ps in the partition once its clock tree is built, 8 ps at the top
+     - 14 ps in the partition and 12 ps at the top once the clock tree is
+       built
      - 8 ps at SS and FF
    * - static IR drop
      - 1% partition, 2% top

@@ -86,6 +86,10 @@ set scan_twins {
 set scan_domains {clk_core {32 33 34 35} clk_adc {36}}
 # names keep the netlist's escaped brackets
 set scan_last_avoid {*.stage\\\[0\\\]*}
+# strips of the chains' walk. With two strips per chain, 64 um wide, the
+# hops laid about 78 mm of horizontal wire in the spine, which overflowed
+# global routing where it crosses the M5 straps.
+set scan_strip_width 16.0
 
 # placement
 # the tree and hold repair add about 8 points in the spine, where the
@@ -109,11 +113,11 @@ set max_skew 30.0
 set cluster_diameter 25
 
 # hold
-# 8 ps beyond the SDC's 8 ps of uncertainty at every corner. with no margin
-# the sign-off run read hold 5 to 8 ps short at SS and TT, and with 4 ps it
-# read 3.5 ps short at FF from the sample ports into the FIFO words, whose
-# gated clocks arrive 34 ps after the mean that the port budget counts from.
-set hold_margin 8.0
+# 4 ps beyond the SDC's 8 ps of uncertainty at every corner. On sign-off's
+# extraction the flow read hold at most 3.9 ps above sign-off at any end and
+# corner, at port-budget ends, whose reference register the flow chooses
+# over all corners at once and sign-off at each corner alone.
+set hold_margin 4.0
 # the global routes read hold on the top's long clock wires 30 ps and more
 # worse than extraction does, so hold is padded there only where it misses by
 # over 10 ps, and closed on the extracted wires after detailed routing

@@ -72,11 +72,18 @@ proc remove_unloaded_driver {net} {
 # walked up one strip and down the next, and the walk is cut into equal
 # chains, numbered as given. each chain so starts and ends near the south
 # edge. QN feeds the next SI, so every stage inverts.
+# Where scan_strip_width is set, the strips are cut narrower, to an even
+# number near that width, because each step of the walk crosses its strip
+# and wide strips lay long horizontal wires through dense rows.
 proc stitch_scan_chains {chains flops avoid_last} {
   set block [ord::get_db_block]
   set core [$block getCoreArea]
   set count [llength $chains]
   set strips [expr {2 * $count}]
+  if {[info exists ::scan_strip_width]} {
+    set narrow [expr {int(round([ord::dbu_to_microns [$core dx]] / $::scan_strip_width))}]
+    set strips [expr {max($strips, $narrow + $narrow % 2)}]
+  }
   set strip_width [expr {double([$core dx]) / $strips}]
   set keyed {}
   foreach inst $flops {
