@@ -171,6 +171,36 @@ the die. Commit is the one whose files reproduce the run; runs marked
      - 59 of 61 deck items failed on the misplaced partitions
      - 131,478
      - f7a02bf
+   * - :doc:`012-congestion`, trial with scan strips of 32 um
+     - isfahan_bb
+     - global route
+     - +106.5
+     - 0
+     - -0.8
+     - 3 at global route
+     - not routed
+     - 131,476
+     - working tree
+   * - :doc:`016-hold-margin`, hold margin 3 ps on sign-off's extraction
+     - isfahan_bb
+     - GDS
+     - +118.0
+     - 0
+     - +3.9 (FF; sign-off +3.9 at FF)
+     - 2 at global route, 0 after
+     - 0
+     - 131,476
+     - working tree
+   * - :doc:`016-hold-margin`, hold margin 4 ps, scan strips of 16 um
+     - isfahan_bb
+     - GDS
+     - +35.3
+     - 0
+     - +4.9 (FF)
+     - 0
+     - 0
+     - 131,476
+     - ded4ff2
 
 Records without layout figures: :doc:`004-bench` (the testbench against the
 RTL, and the faults it found) and :doc:`006-mutants` (mutant runs at both
