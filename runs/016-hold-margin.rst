@@ -119,12 +119,12 @@ the SS and TT ones of the margin-3 layout from one-corner timing alone.
      - +9.7, +31.6, +19.1
      - not run
      - +3.9, +22.2, +10.9
-     - not finished
+     - +4.9 at FF by one-corner timing, the rest not finished
    * - flow less one-corner timing, 1,000 worst ends at FF (ps)
      - -1.3 to +8.6
      - not run
      - -0.1 to +0.1
-     - not finished
+     - -0.1 to +0.2 (all ends -24.5 to +3.0)
    * - setup at SS, flow and sign-off (ps)
      - +73.4, +85.5
      - +115.8, not run
@@ -133,7 +133,10 @@ the SS and TT ones of the margin-3 layout from one-corner timing alone.
 
 The sign-off run on this layout, started after the build, had not finished
 its timing sessions when this record was written, on a machine loaded by
-other runs, so its hold and setup are not given here. The flow's final SPEF
+other runs, so its hold and setup are not given here. One-corner timing at
+FF on that run's database and SPEF read the worst hold as +4.94 ps at
+``fifo[3].u_fifo_write.entry[2].word[20]`` ``SI``, the same end and slack as
+the flow. The flow's final SPEF
 equals the one that run extracted, line for line but for its date. The
 setup at SS fell from +118.0 ps to +35.3 ps in the flow with the new chains
 and was not looked into.
@@ -158,8 +161,8 @@ What was not checked
 --------------------
 
 Sign-off's timing of the layout with the margin of 4 ps and the narrow
-strips was not finished, so the margin has not yet been seen to hold at
-sign-off on that layout. On the margin-3 layout the sign-off run was stopped
+strips was not finished, so the margin was seen to hold on that layout at FF
+by one-corner timing alone, and not at SS and TT. On the margin-3 layout the sign-off run was stopped
 after its FF session, so SS and TT come from one-corner timing alone. The
 correlation above rests on that one layout. No whole sign-off run was made. The other checks that the new chains
 touch (equivalence at the top, flat timing, the top's floorplan checks) were
