@@ -91,10 +91,10 @@ the SS and TT ones of the margin-3 layout from one-corner timing alone.
      - 4,899
    * - of them at hold repair, on the global routes and after detailed
        routing
-     - 2,775, 761, 2,184
+     - 2,775, 761, 2,184 (15 in the clock tree stage)
      - 2,242, 317, 1,669
      - 2,179, 0, 772
-     - 3,650, 0, 1,242
+     - 3,650, 0, 1,242 (7 in the clock tree stage)
    * - routed cells
      - 31,423
      - 29,633
