@@ -445,3 +445,333 @@ test-flat-timing: tests/cases/flat_late_partition.sdc scripts/flat_timing.tcl
 	  echo "flat timing passed a late partition clock"; exit 1; fi
 	@grep "^FAIL" build/flat/flat_late_partition.log
 	@echo "flat timing failed the late partition clock, as it must"
+
+# eco revision
+# The eco revision's sources are copies of rtl/, model/ and tb/ with every
+# patch in eco/ applied, so that the base sources still build the frozen
+# database. A patch whose context does not match exactly stops the copy. Its
+# design files are the base ones with the copies' paths and the eco run
+# added to the bench.
+ECO_DIR := build/eco
+ECO_SRC := $(ECO_DIR)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_BASE_SOURCES := $(sort $(wildcard rtl/*/* model/* tb/*))
+ECO_RTL_bb_band := $(addprefix $(ECO_SRC)/,$(BB_BAND_RTL) $(COMMON_RTL))
+ECO_DESIGNS := $(ECO_SRC)/design.json $(ECO_SRC)/bb_band.json
+
+# the design files are written with the copy, because remaking the copy
+# removes them and the sign-off configurations read them without make
+$(ECO_SRC)/patched: $(ECO_PATCHES) $(ECO_BASE_SOURCES) design.json designs/bb_band.json eco/design_file.py
+	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	cp -r rtl model tb $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do \
+	  echo "applying $$patch"; \
+	  patch -d $(ECO_SRC) -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	python3 eco/design_file.py design.json $(ECO_SRC)/design.json --prefix $(ECO_SRC) --run test=eco
+	python3 eco/design_file.py designs/bb_band.json $(ECO_SRC)/bb_band.json --prefix $(ECO_SRC) --run test=eco
+	touch $@
+
+$(ECO_RTL_bb_band) $(ECO_DESIGNS): $(ECO_SRC)/patched ;
+
+.PHONY: eco-sources eco-synth bb_band-eco-reset-x
+eco-sources: $(ECO_SRC)/patched
+
+# synthesis of the patched partition, with the base's libraries and settings
+$(ECO_DIR)/bb_band/%: MACROS = $(MACROS_bb_band)
+$(ECO_DIR)/bb_band/1_synth.inputs: FORCE $(ECO_RTL_bb_band) constraints/bb_band/func.sdc tools/synth.tcl tools/tools.mk
+	$(call stamp,$(SYNTH_LIBS) $(SYNTH_DONT_USE) $(SYNTH_EFFORT) $(BLACKBOXES_bb_band) $(THREADS))
+$(ECO_DIR)/bb_band/1_synth.v: $(ECO_DIR)/bb_band/1_synth.inputs
+	$(call run_stage,eco/bb_band,1_synth,$(call synth_run,bb_band,$(ECO_DIR)/bb_band/synth,$(ECO_RTL_bb_band),constraints/bb_band/func.sdc,$(BLACKBOXES_bb_band)))
+	cp $(ECO_DIR)/bb_band/synth/netlist.v $@
+
+eco-synth: $(ECO_DIR)/bb_band/1_synth.v
+
+# the partition's reset check on the patched RTL
+bb_band-eco-reset-x: MACROS = $(MACROS_bb_band)
+bb_band-eco-reset-x: $(ECO_RTL_bb_band) tb/reset_x_bb_band_tb.sv tb/reset_x_unknown.svh
+	@echo "bb_band eco reset check"
+	@$(call reset_x_check,bb_band,$(ECO_RTL_bb_band),$(CHECK_DIR)/eco/bb_band/reset_x)
+
+# The copy must stop at a patch whose context has moved. The stale patch has
+# one changed context line, which patch would take with its default fuzz.
+ECO_TEST_SOURCES := $(ECO_DIR)/tests/stale
+.PHONY: test-eco-sources test-eco-bench
+test-eco-sources: tests/cases/eco_stale.patch
+	@mkdir -p $(ECO_DIR)/tests
+	@if $(MAKE) --no-print-directory ECO_SRC=$(ECO_TEST_SOURCES) ECO_PATCHES=$< $(ECO_TEST_SOURCES)/patched \
+	  > $(ECO_DIR)/tests/stale.log 2>&1; then echo "the eco copy took a stale patch"; exit 1; fi
+	@grep "^Hunk #1 FAILED" $(ECO_DIR)/tests/stale.log
+	@test ! -e $(ECO_TEST_SOURCES)/patched
+	@echo "the eco copy stopped at the stale patch, as it must"
+
+# the eco run must fail on the base RTL, whose taps still follow blanked samples
+ECO_TEST_BENCH := $(ECO_DIR)/tests/bench_base
+test-eco-bench: $(ECO_SRC)/patched
+	@mkdir -p $(ECO_TEST_BENCH)
+	@printf '%s\n' +incdir+$(ECO_SRC)/tb $(addprefix $(ECO_SRC)/,model/isfahan_model_pkg.sv tb/isfahan_bb_tb_pkg.sv tb/isfahan_bb_tb.sv) \
+	  $(foreach dir,top band common macros,'-y rtl/$(dir)') +libext+.v '-v $(SIM_CLOCK_GATE)' > $(ECO_TEST_BENCH)/files.f
+	@$(call sim_run,isfahan_bb_tb,$(ECO_TEST_BENCH)/files.f) +test=eco +period_ns=0.9775 > $(ECO_TEST_BENCH)/eco.log 2>&1 || true
+	@if [ "$$(grep -v '^- ' $(ECO_TEST_BENCH)/eco.log | tail -n 1)" = "BENCH PASS" ]; then \
+	  echo "the eco run passed the base RTL"; exit 1; fi
+	@grep -m 1 "^BENCH FAIL .*: dump band" $(ECO_TEST_BENCH)/eco.log
+	@grep -v '^- ' $(ECO_TEST_BENCH)/eco.log | tail -n 1
+	@echo "the eco run failed the base RTL, as it must"
+
+# hand-off
+# Each revision's views of both levels go to build/handoff/REVISION/LEVEL.
+# Layouts, netlists and the partition's abstract and timing views are copied
+# from the layout's outputs. SPEF and the top's timing model are written from
+# the routed database one corner a session, and the SDC of each mode and the
+# netlist with supplies over the SS parasitics. The eco revision's partition
+# comes from the ECO stage, and its top is the base top around it. Run make
+# with THREADS=8, as the layout was built, because the stages' stamps hold it.
+HANDOFF_DIR := build/handoff
+HANDOFF_THREADS ?= 4
+HANDOFF_CORNERS := ss tt ff
+HANDOFF_MODES := func shift
+ECO_DIR ?= build/eco
+corner_name = $(subst ss,SS,$(subst tt,TT,$(subst ff,FF,$(1))))
+
+# the partition of each revision: its folder and routed database, and the top's GDS
+HANDOFF_BAND_base := build/bb_band
+HANDOFF_BAND_eco := $(ECO_DIR)/bb_band
+HANDOFF_BAND_DB_base := build/bb_band/11_final.odb
+HANDOFF_BAND_DB_eco := $(ECO_DIR)/bb_band/11_final.odb
+HANDOFF_TOP_GDS_base := build/isfahan_bb/final.gds
+HANDOFF_TOP_GDS_eco := $(ECO_DIR)/isfahan_bb/final.gds
+
+handoff_views = $(foreach level,$(LEVELS),$(addprefix $(HANDOFF_DIR)/$(1)/$(level)/$(level),\
+  .gds .lef .v _power.v $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) \
+  $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc)))
+
+# revision, level, database, corner, view and further settings
+handoff_session = LEVEL=$(2) CORNER=$(4) HANDOFF_VIEW=$(5) HANDOFF_DB=$(3) HANDOFF_OUT=$(HANDOFF_DIR)/$(1)/$(2) \
+  BAND_LEF=$(HANDOFF_BAND_$(1))/bb_band.lef BAND_LIB=$(HANDOFF_BAND_$(1))/bb_band_ss.lib $(6) \
+  $(PNR) -exit -no_splash -threads $(HANDOFF_THREADS) flow/handoff.tcl
+
+# revision, level, step and command; logs and run times go to build/handoff/logs/REVISION
+define handoff_step
+	@mkdir -p $(HANDOFF_DIR)/logs/$(1) $(HANDOFF_DIR)/$(1)/$(2)
+	@echo "hand-off $(1) $(2) $(3)"
+	@start=$$(date +%s); \
+	if ! $(4) > $(HANDOFF_DIR)/logs/$(1)/$(2)_$(3).log 2>&1; then \
+	  tail -n 20 $(HANDOFF_DIR)/logs/$(1)/$(2)_$(3).log; echo "hand-off $(1) $(2) $(3) failed"; exit 1; \
+	fi; \
+	echo "$(2) $(3) $$(( $$(date +%s) - start )) s" | tee $(HANDOFF_DIR)/logs/$(1)/$(2)_$(3).time
+endef
+
+handoff_copy = @mkdir -p $(@D) && cp $< $@ && echo "hand-off $@"
+
+# the top's timing model is written from its func constraints without the
+# input drivers, because a driving cell on a clock port would be counted
+# into every arc of the model
+$(HANDOFF_DIR)/work/isfahan_bb_view.sdc: constraints/isfahan_bb/func.sdc
+	@mkdir -p $(@D)
+	grep -v '^ *set_driving_cell' $< > $@
+	@if cmp -s $< $@; then echo "$<: no driving cell to take out"; exit 1; fi
+
+define handoff_rules
+# partition
+$(HANDOFF_DIR)/$(1)/bb_band/bb_band.gds: $(HANDOFF_BAND_$(1))/final.gds
+	$$(handoff_copy)
+$(HANDOFF_DIR)/$(1)/bb_band/bb_band.v: $(HANDOFF_BAND_$(1))/final.v
+	$$(handoff_copy)
+$(HANDOFF_DIR)/$(1)/bb_band/bb_band.lef: $(HANDOFF_BAND_$(1))/bb_band.lef
+	$$(handoff_copy)
+$(HANDOFF_DIR)/$(1)/bb_band/bb_band_%.lib: $(HANDOFF_BAND_$(1))/bb_band_%.lib
+	$$(handoff_copy)
+
+$(HANDOFF_DIR)/$(1)/bb_band/bb_band_%.spef: $(HANDOFF_BAND_DB_$(1)) flow/handoff.tcl $$(FLOW_bb_band)
+	$$(call handoff_step,$(1),bb_band,$$*,$$(call handoff_session,$(1),bb_band,$$<,$$(call corner_name,$$*),corner,\
+	  TIMING_VIEW=1 HANDOFF_SDC=constraints/bb_band/func.sdc))
+
+$(HANDOFF_DIR)/$(1)/bb_band/bb_band_func.sdc $(HANDOFF_DIR)/$(1)/bb_band/bb_band_power.v &: \
+  $(HANDOFF_BAND_DB_$(1)) $(HANDOFF_DIR)/$(1)/bb_band/bb_band_ss.spef flow/handoff.tcl $$(FLOW_bb_band)
+	$$(call handoff_step,$(1),bb_band,func,$$(call handoff_session,$(1),bb_band,$$<,SS,mode,\
+	  MODE=func HANDOFF_SDC=constraints/bb_band/func.sdc))
+
+$(HANDOFF_DIR)/$(1)/bb_band/bb_band_shift.sdc: \
+  $(HANDOFF_BAND_DB_$(1)) $(HANDOFF_DIR)/$(1)/bb_band/bb_band_ss.spef flow/handoff.tcl $$(FLOW_bb_band) constraints/bb_band/shift.sdc
+	$$(call handoff_step,$(1),bb_band,shift,$$(call handoff_session,$(1),bb_band,$$<,SS,mode,\
+	  MODE=shift HANDOFF_SDC=constraints/bb_band/shift.sdc))
+
+# top, around the revision's partition
+$(HANDOFF_DIR)/$(1)/isfahan_bb/isfahan_bb.gds: $(HANDOFF_TOP_GDS_$(1))
+	$$(handoff_copy)
+$(HANDOFF_DIR)/$(1)/isfahan_bb/isfahan_bb.v: build/isfahan_bb/final.v
+	$$(handoff_copy)
+
+$(HANDOFF_DIR)/$(1)/isfahan_bb/isfahan_bb_%.spef $(HANDOFF_DIR)/$(1)/isfahan_bb/isfahan_bb_%.lib: \
+  build/isfahan_bb/11_final.odb $(HANDOFF_BAND_$(1))/bb_band.lef $(HANDOFF_BAND_$(1))/bb_band_%.lib \
+  $(HANDOFF_DIR)/work/isfahan_bb_view.sdc flow/handoff.tcl $$(FLOW_isfahan_bb)
+	$$(call handoff_step,$(1),isfahan_bb,$$*,$$(call handoff_session,$(1),isfahan_bb,$$<,$$(call corner_name,$$*),corner,\
+	  TIMING_VIEW=1 HANDOFF_SDC=$(HANDOFF_DIR)/work/isfahan_bb_view.sdc))
+
+$(HANDOFF_DIR)/$(1)/isfahan_bb/isfahan_bb_func.sdc $(HANDOFF_DIR)/$(1)/isfahan_bb/isfahan_bb_power.v \
+  $(HANDOFF_DIR)/$(1)/isfahan_bb/isfahan_bb.lef &: build/isfahan_bb/11_final.odb \
+  $(HANDOFF_DIR)/$(1)/isfahan_bb/isfahan_bb_ss.spef $(HANDOFF_BAND_$(1))/bb_band.lef $(HANDOFF_BAND_$(1))/bb_band_ss.lib \
+  flow/handoff.tcl $$(FLOW_isfahan_bb)
+	$$(call handoff_step,$(1),isfahan_bb,func,$$(call handoff_session,$(1),isfahan_bb,$$<,SS,mode,\
+	  MODE=func HANDOFF_SDC=constraints/isfahan_bb/func.sdc))
+
+$(HANDOFF_DIR)/$(1)/isfahan_bb/isfahan_bb_shift.sdc: build/isfahan_bb/11_final.odb \
+  $(HANDOFF_DIR)/$(1)/isfahan_bb/isfahan_bb_ss.spef $(HANDOFF_BAND_$(1))/bb_band.lef $(HANDOFF_BAND_$(1))/bb_band_ss.lib \
+  flow/handoff.tcl $$(FLOW_isfahan_bb) constraints/isfahan_bb/shift.sdc
+	$$(call handoff_step,$(1),isfahan_bb,shift,$$(call handoff_session,$(1),isfahan_bb,$$<,SS,mode,\
+	  MODE=shift HANDOFF_SDC=constraints/isfahan_bb/shift.sdc))
+
+.PHONY: handoff-$(1)
+handoff-$(1): $$(call handoff_views,$(1))
+	@du -h $$(call handoff_views,$(1))
+endef
+
+$(foreach revision,base eco,$(eval $(call handoff_rules,$(revision))))
+
+# the ECO's changes to the partition and its figures before and after
+$(HANDOFF_DIR)/eco_delta.rst: $(SIGNOFF_OUT)/bb_band-base/report.json $(SIGNOFF_OUT)/bb_band-eco/report.json scripts/eco_delta.py
+	@mkdir -p $(@D)
+	python3 scripts/eco_delta.py --base $< --eco $(word 2,$^) --out $@
+
+.PHONY: handoff test-eco-delta
+handoff-eco: $(HANDOFF_DIR)/eco_delta.rst
+handoff: handoff-base handoff-eco
+
+# the delta must pass a pair of reports within the limits, and fail an ECO
+# report without its count of moved cells and one with 151 cells added
+ECO_DELTA_CASES := $(addprefix tests/cases/eco_delta_,base.json eco.json no_moved.json over.json)
+test-eco-delta: scripts/eco_delta.py $(ECO_DELTA_CASES)
+	@mkdir -p $(HANDOFF_DIR)/tests
+	python3 scripts/eco_delta.py --base tests/cases/eco_delta_base.json --eco tests/cases/eco_delta_eco.json \
+	  --out $(HANDOFF_DIR)/tests/eco_delta.rst
+	@if python3 scripts/eco_delta.py --base tests/cases/eco_delta_base.json --eco tests/cases/eco_delta_no_moved.json \
+	  --out $(HANDOFF_DIR)/tests/no_moved.rst > $(HANDOFF_DIR)/tests/no_moved.log 2>&1; then \
+	  echo "eco_delta passed a report without cells_moved"; exit 1; fi
+	@grep "^FAIL missing figure .*cells_moved" $(HANDOFF_DIR)/tests/no_moved.log
+	@test ! -e $(HANDOFF_DIR)/tests/no_moved.rst
+	@if python3 scripts/eco_delta.py --base tests/cases/eco_delta_base.json --eco tests/cases/eco_delta_over.json \
+	  --out $(HANDOFF_DIR)/tests/over.rst > $(HANDOFF_DIR)/tests/over.log 2>&1; then \
+	  echo "eco_delta passed 151 cells added"; exit 1; fi
+	@grep "^FAIL cells added: 151 over 150" $(HANDOFF_DIR)/tests/over.log
+	@echo "eco_delta failed the missing figure and the added cells over the limit, as it must"
+
+# continuous integration runs the delta's test with the other own checks
+check-layout: test-eco-delta
+
+# ECO database
+# The patched netlist's change is made as a script on the routed partition.
+# Its changed logic is copied into the base's final database, placed and
+# routed, and the result is saved as the eco revision's routed stage. The
+# base's own final and view steps then fill it and write its netlist,
+# abstract and timing views. They run in build/eco/root, where build/bb_band
+# is the eco revision's folder, so that both revisions take exactly the same
+# steps. The top stays as it is and takes the partition's new GDS and views.
+ECO_BAND := $(ECO_DIR)/bb_band
+ECO_ROOT := $(ECO_DIR)/root
+ECO_BAND_VIEWS := $(foreach corner,ss tt ff,$(ECO_BAND)/bb_band_$(corner).lib)
+eco_stage = ECO_NETLIST=$(ECO_BAND)/1_synth.v ECO_RESULTS=$(1) $(call layout,bb_band,flow/bb_band/eco.tcl)
+eco_base_step = (cd $(ECO_ROOT) && $(2) $(call layout,bb_band,$(1)))
+
+$(ECO_ROOT)/build/bb_band:
+	mkdir -p $(ECO_ROOT)/build $(ECO_BAND)
+	ln -sfn $(CURDIR)/flow $(ECO_ROOT)/flow
+	ln -sfn $(CURDIR)/constraints $(ECO_ROOT)/constraints
+	ln -sfn $(CURDIR)/$(ECO_BAND) $@
+
+$(ECO_BAND)/10_eco.inputs: FORCE build/bb_band/11_final.odb $(ECO_BAND)/1_synth.v flow/bb_band/eco.tcl flow/lib/eco.tcl \
+  $(EXTRACT_FLOW) $(FLOW_bb_band) tools/tools.mk
+	$(call stamp,$(THREADS))
+$(ECO_BAND)/10_route.odb $(ECO_BAND)/equiv.v &: $(ECO_BAND)/10_eco.inputs
+	$(call run_stage,eco/bb_band,10_eco,$(call eco_stage,$(ECO_BAND)))
+$(ECO_BAND)/logs/10_eco.log: $(ECO_BAND)/10_route.odb
+	@test -f $@
+
+$(ECO_BAND)/11_final.inputs: FORCE $(ECO_BAND)/10_route.odb flow/final.tcl $(EXTRACT_FLOW) $(FLOW_bb_band) tools/tools.mk
+	$(call stamp,$(THREADS))
+$(ECO_BAND)/11_final.odb $(ECO_BAND)/final.v &: $(ECO_BAND)/11_final.inputs | $(ECO_ROOT)/build/bb_band
+	$(call run_stage,eco/bb_band,11_final,$(call eco_base_step,flow/final.tcl))
+
+$(ECO_BAND)/8_abstract.inputs: FORCE $(ECO_BAND)/11_final.odb flow/abstract.tcl $(FLOW_bb_band) tools/tools.mk
+	$(call stamp,$(THREADS))
+$(ECO_BAND)/bb_band.lef $(ECO_BAND_VIEWS) &: $(ECO_BAND)/8_abstract.inputs | $(ECO_ROOT)/build/bb_band
+	$(call run_stage,eco/bb_band,8_abstract,$(call eco_base_step,flow/abstract.tcl,TIMING_VIEW=1))
+	$(call run_stage,eco/bb_band,8_abstract_tt,$(call eco_base_step,flow/abstract.tcl,CORNER=TT TIMING_VIEW=1))
+	$(call run_stage,eco/bb_band,8_abstract_ff,$(call eco_base_step,flow/abstract.tcl,CORNER=FF TIMING_VIEW=1))
+
+$(ECO_BAND)/final.gds: $(ECO_BAND)/11_final.odb flow/gds.py
+	$(call run_stage,eco/bb_band,12_gds,klayout -zz -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  -rd lefs="$(GDS_LEFS_bb_band)" -rd layout_def=$(ECO_BAND)/11_final.def -rd cell_gds="$(GDS_CELLS_bb_band)" \
+	  -rd top=bb_band -rd allow_empty='$(GDS_ALLOW_EMPTY)' -rd blocks='' -rd out=$@ -r flow/gds.py)
+
+# the frozen top's own layout with the partition's ECO GDS and abstract
+ECO_TOP := $(ECO_DIR)/isfahan_bb
+ECO_TOP_LEFS = $(filter-out $(BAND_LEF),$(GDS_LEFS_isfahan_bb)) $(ECO_BAND)/bb_band.lef
+ECO_TOP_CELLS = $(filter-out $(BAND_GDS),$(GDS_CELLS_isfahan_bb)) $(ECO_BAND)/final.gds
+$(ECO_TOP)/final.gds: build/isfahan_bb/11_final.odb $(ECO_BAND)/bb_band.lef $(ECO_BAND)/final.gds flow/gds.py
+	$(call run_stage,eco/isfahan_bb,12_gds,klayout -zz -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  -rd lefs="$(ECO_TOP_LEFS)" -rd layout_def=build/isfahan_bb/11_final.def -rd cell_gds="$(ECO_TOP_CELLS)" \
+	  -rd top=isfahan_bb -rd allow_empty='$(GDS_ALLOW_EMPTY)' -rd blocks='$(GDS_BLOCKS_isfahan_bb)' -rd out=$@ -r flow/gds.py)
+
+# the top's timing with the ECO partition's views
+$(ECO_TOP)/reports/eco_setup_slow.rpt: build/isfahan_bb/11_final.odb $(ECO_BAND)/bb_band.lef $(ECO_BAND_VIEWS) flow/isfahan_bb/eco.tcl \
+  $(EXTRACT_FLOW) $(FLOW_isfahan_bb)
+	$(call run_stage,eco/isfahan_bb,11_timing,BAND_LEF=$(ECO_BAND)/bb_band.lef BAND_LIB=$(ECO_BAND)/bb_band_ss.lib \
+	  ECO_RESULTS=$(ECO_TOP) $(call layout,isfahan_bb,flow/isfahan_bb/eco.tcl))
+
+.PHONY: bb_band-eco bb_band-eco-abstract isfahan_bb-eco bb_band-eco-equiv bb_band-eco-scan-shift
+bb_band-eco: $(ECO_BAND)/11_final.odb $(ECO_BAND)/final.gds
+	@head -n 1 $(ECO_BAND)/reports/eco_changes.rpt
+	@cat $(ECO_BAND)/reports/summary.txt
+bb_band-eco-abstract: $(ECO_BAND)/bb_band.lef $(ECO_BAND_VIEWS)
+isfahan_bb-eco: $(ECO_TOP)/final.gds $(ECO_TOP)/reports/eco_setup_slow.rpt
+
+# equivalence of the ECO netlist with the patched RTL, as for the base, with
+# the patched synthesis's stages as hints
+ECO_EQUIV_DIR = $(or $(realpath build),$(error build/ is missing))/eco/bb_band/equiv
+bb_band-eco-equiv: MACROS = $(MACROS_bb_band)
+bb_band-eco-equiv: $(ECO_BAND)/equiv.v
+	@grep -E '^[0-9a-f]{64}  ' $(ECO_BAND)/1_synth.inputs | sha256sum --quiet -c - \
+	  || { echo "the patched RTL changed after synthesis, run make again"; exit 1; }
+	rm -rf $(ECO_EQUIV_DIR) && mkdir -p $(ECO_EQUIV_DIR)/in $(ECO_BAND)/logs
+	cp $(ECO_BAND)/equiv.v $(ECO_EQUIV_DIR)/in/net.v
+	$(call equiv_reference,bb_band,$(ECO_EQUIV_DIR)/in/ref.v,$(ECO_RTL_bb_band)) > $(ECO_BAND)/logs/equiv_reference.log 2>&1
+	cp -r $(ECO_BAND)/synth/stages $(ECO_EQUIV_DIR)/in/stages
+	$(call equiv_job,bb_band,clk_core,scan_en) > $(ECO_EQUIV_DIR)/job.yaml
+	$(call equiv_run,$(ECO_EQUIV_DIR),job.yaml) 2>&1 | tee $(CURDIR)/$(ECO_BAND)/logs/equiv.log
+
+# scan shift of the ECO netlist, with the chain lengths that the ECO stage
+# records as the stitch step does
+ECO_SCAN_LOG := $(ECO_BAND)/logs/10_eco.log
+ECO_SCAN_ARGS = --stitch-log $(ECO_SCAN_LOG) --library $(call macro_models,$(MACROS_bb_band))
+bb_band-eco-scan-shift: $(ECO_BAND)/final.v $(ECO_SCAN_LOG) scripts/scan_shift.py tb/scan_shift_tb.sv
+	@echo "bb_band eco scan shift: $(ECO_BAND)/final.v"
+	@python3 scripts/scan_shift.py --top bb_band --chains $(SCAN_CHAINS_bb_band) --netlist $(ECO_BAND)/final.v \
+	  $(ECO_SCAN_ARGS) --cells $(SIM_CELL_MODELS) --testbench tb/scan_shift_tb.sv --out $(ECO_BAND)/scan_shift \
+	  --simulate '$(call sim_netlist_run,scan_shift_tb,$(ECO_BAND)/scan_shift/files.f)'
+
+# the ECO stage must stop, before it routes, when the change adds more cells
+# than allowed, here 20
+ECO_TEST_DIR := $(ECO_BAND)/tests
+.PHONY: test-bb_band-eco test-bb_band-eco-scan-shift
+test-bb_band-eco: $(ECO_BAND)/10_eco.inputs
+	@mkdir -p $(ECO_TEST_DIR)/limits
+	@if ECO_MAX_ADDED=20 $(call eco_stage,$(ECO_TEST_DIR)/limits) > $(ECO_TEST_DIR)/limits.log 2>&1; then \
+	  echo "the ECO stage passed a change over its cell limit"; exit 1; fi
+	@grep -E "over 20 and 400$$" $(ECO_TEST_DIR)/limits.log
+	@if grep -q "Start detail routing" $(ECO_TEST_DIR)/limits.log; then \
+	  echo "the ECO stage routed a change over its cell limit"; exit 1; fi
+	@echo "the ECO stage stopped at the cell limit, as it must"
+
+# the shift check of the ECO netlist, given the base's stitch record, must
+# fail the chain that took the new registers, and that chain alone
+test-bb_band-eco-scan-shift: $(ECO_BAND)/final.v $(ECO_SCAN_LOG) build/bb_band/logs/5_stitch.log scripts/scan_shift.py tb/scan_shift_tb.sv
+	@mkdir -p $(ECO_TEST_DIR)
+	@chain=$$(sed -n 's/^scan: the new registers follow .* on chain \([0-9]*\)$$/\1/p' $(ECO_SCAN_LOG)); \
+	test -n "$$chain" || { echo "$(ECO_SCAN_LOG) names no chain for the new registers"; exit 1; }; \
+	if python3 scripts/scan_shift.py --top bb_band --chains $(SCAN_CHAINS_bb_band) --netlist $(ECO_BAND)/final.v \
+	  $(SCAN_ARGS_bb_band) --cells $(SIM_CELL_MODELS) --testbench tb/scan_shift_tb.sv --out $(ECO_TEST_DIR)/scan_shift \
+	  --simulate '$(call sim_netlist_run,scan_shift_tb,$(ECO_TEST_DIR)/scan_shift/files.f)' > /dev/null; then \
+	  echo "the scan shift check passed the ECO netlist with the base's chain lengths"; exit 1; fi; \
+	grep -E "^ +$$chain .* FAIL " $(ECO_TEST_DIR)/scan_shift/report.txt; \
+	test $$(grep -cE '^ +[0-9]+ .* PASS pass,' $(ECO_TEST_DIR)/scan_shift/report.txt) -eq 7; \
+	echo "the scan shift check failed chain $$chain alone, as it must"

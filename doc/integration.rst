@@ -241,3 +241,102 @@ Each revision is handed off as GDS, LEF, Liberty, netlist, SPEF and SDC for
 the top and for the partition. The partition's timing views are written
 without driving cells, because a driving cell on the clock port would be
 counted into every arc of the view.
+
+Hand-off views
+--------------
+
+``make handoff`` builds the hand-off views of both levels in both revisions,
+and ``make handoff-base`` and ``make handoff-eco`` build those of one
+revision. Make is run with ``THREADS=8``, the setting with which the layout
+was built, because a layout stage whose recorded settings differ is built
+again. The views of each revision and level are put in
+``build/handoff/REVISION/LEVEL``, where the revision is ``base`` or ``eco``
+and the level is ``bb_band`` or ``isfahan_bb``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Files
+     - Source
+   * - layout
+     - ``LEVEL.gds``
+     - the level's merged GDS, copied
+   * - abstract
+     - ``LEVEL.lef``
+     - the partition's abstract, copied; the top's, written from its routed
+       database
+   * - timing views
+     - ``LEVEL_ss.lib``, ``LEVEL_tt.lib``, ``LEVEL_ff.lib``
+     - the partition's views, copied; a timing model of the top, written
+       from its routed database
+   * - netlist
+     - ``LEVEL.v``
+     - the routed netlist without taps and fillers, copied
+   * - netlist with supplies
+     - ``LEVEL_power.v``
+     - every cell with its ``VDD`` and ``VSS``, written from the routed
+       database
+   * - parasitics
+     - ``LEVEL_ss.spef``, ``LEVEL_tt.spef``, ``LEVEL_ff.spef``
+     - extracted from the routed database with the platform's rules
+   * - constraints
+     - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - the mode's constraints as read on the extracted layout, written out
+
+Every view is rebuilt when its source changes. In ``base`` the partition's
+views come from its routed database, and in ``eco`` from the database of the
+ECO stage. The top is frozen for the ECO, so its netlist, SPEF and SDC are
+the same in both revisions, while its GDS, abstract and timing model in
+``eco`` are made with the ECO partition's layout and views.
+
+Each corner's SPEF, and the top's timing model at that corner, is written in
+a layout session of its own with only that corner's Liberty loaded. The kit
+has one set of extraction rules, so the three SPEF files describe the same
+wires and differ only in rounding. The flow's extraction reads about 7% more
+wire capacitance than that of sign-off (92.0 against 86.1 pF on the top's
+signal nets), and slack read with the hand-off files is a little lower than
+that of sign-off (setup at SS 73.4 against 85.5 ps at the top).
+
+The SDC files are written over the SS parasitics. The port budgets count from
+the mean clock arrival at the block's registers, and they stand in the files
+as delays against the register clock pin nearest that mean
+(``-reference_pin``), so that the files are read without the project's
+scripts.
+
+The top's timing model is written from its ``func`` constraints without the
+input drivers, as the partition's views are, because a driving cell on a
+clock port would be counted into every arc. ``scan_en`` and ``scan_mode`` are
+held at 0 in that mode, so the model holds no shift arcs, and shift is timed
+at the chip with the netlist, the SPEF and ``isfahan_bb_shift.sdc``. The
+model leaves out the exceptions between ``clk_core`` and ``clk_adc``, which
+bound paths inside the block only, and each port is timed against its own
+clock.
+
+``build/handoff/eco_delta.rst`` compares the ECO partition with the base one
+from the sign-off runs of both. It gives the cells added, removed, resized and
+moved and the nets rerouted, against the limits of 150 cells added and 400
+moved (see Revisions in :doc:`specification`), and setup and hold slack, IR
+drop and power before and after. The build stops when a figure is missing
+from either run or a limit is exceeded.
+
+The SRAM macros (``fakeram7_256x32``, ``fakeram7_64x256``,
+``fakeram7_128x64``, ``fakeregfile_32x46``, ``fakeram_256x64`` and
+``fakeram_256x128``) have a typical view only (25 C, 0.7 V), which is used at
+every corner with 10% derates on its delays. The figures that rest on it are
+estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Estimate
+   * - setup and hold slack at SS and FF
+     - where the path starts or ends at an SRAM
+   * - power
+     - always, because the SRAMs' power is an assumed figure for each macro
+   * - IR drop
+     - always, because it follows from that power
+   * - timing views at SS and FF
+     - not an estimate in ``base``, where every port's worst path at SS runs
+       to or from a register and none passes an SRAM

@@ -1281,12 +1281,103 @@ holds its die area as a goal.
 Revisions
 ---------
 
-The ``eco`` revision suppresses tap updates for every blanked sample and for
-the 12 samples after it, while the delay line still holds the blanked sample.
-It gates the tap macro's write enable inside the LMS loop with about 40 gates
-and 4 flops. The ``base`` revision carries the blank flag into the update
-stage for this reason and counts blanked samples there. The base RTL, clock
-tree, macros and the top are frozen for the change, which is made as a script
-on the frozen database. It may add at most 150 cells and move at most 400 in
-each partition, and its new flops join existing clock-gate leaves and scan
-chains. Both revisions are delivered.
+The two revisions differ only in the whitening filter's update enable. The
+``base`` revision applies the update of every sample while adaptation is on.
+The ``eco`` revision suppresses the update of every blanked sample and of the
+12 samples after it. The blanked sample's own update forms its error from the
+zero, and each of the next 12 reads that zero from the delay line as a
+regressor. Both revisions are delivered. The ``base`` revision ships as it
+is, and the ``eco`` revision is held until a field trial under airport DME
+pulses approves it.
+
+Update pause
+~~~~~~~~~~~~
+
+The update of sample ``n`` is suppressed when sample ``n`` is blanked, or when
+any of the 12 samples before it since the last core reset was blanked. All 12
+taps then keep their values. Otherwise the update is applied as in the
+``base`` revision, when ``FILTER_CTRL[4]`` is set. The prediction, the error
+and the requantized output are computed as before, and the arithmetic of
+:doc:`signal_processing` is unchanged apart from this condition:
+
+::
+
+    paused(n)  = blank(n) or blank(n - j) for some j in 1 .. 12
+    applied(n) = FILTER_CTRL[4] and not paused(n)
+
+A blanked sample and the 12 samples after it form its window. A blanked
+sample inside a window starts a new one, so the pause ends with the 12th
+sample after the last blanked sample. Blanks at samples 100 and 105, for
+example, suppress the updates of samples 100 to 117, and sample 118 is
+updated. A run of samples blanked through ``BLANK_HOLD`` suppresses the run
+and the 12 samples after its end. The window counts samples that pass through
+the filter, whether adaptation is on or off, so a write of ``FILTER_CTRL``
+neither ends nor extends it.
+
+A core reset ends an open window. The reset clears the taps and the delay
+line, so no blanked sample is left in the line, and the first sample after
+the reset is updated unless it is blanked itself. A blanked first sample
+suppresses its own update and those of the 12 samples after it.
+
+The revision adds no port, register or status bit. The host sees the pause
+only in the whitened samples, and so in the dump accumulations, while
+``BLANKED_COUNT`` counts blanked samples as in the ``base`` revision. The
+number of suppressed updates is not counted. Ports, packets and registers are
+those of :doc:`interface` in both revisions.
+
+Implementation
+~~~~~~~~~~~~~~
+
+The update stage already holds the blank flag of the sample under update for
+``BLANKED_COUNT``. The ``eco`` revision adds a 4-bit pause count, the number
+of samples still to be suppressed after the one under update, and asserts
+the tap macro's write enable for an update only when the flag is clear and
+the count is zero.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Bits
+     - Reset
+     - Loaded
+   * - ``update_blank`` (in both revisions)
+     - 1
+     - none
+     - in slot cycle 16, with the sample's other update settings
+   * - ``pause_count`` (``eco`` only)
+     - 4
+     - 0
+     - at the end of slot cycle 30, the sample's last write: 12 after a
+       blanked sample, otherwise one less down to 0
+
+All 12 writes of a sample (cycles 19 to 30) see the same count, and the new
+count is in place before the next sample's first write, which falls in its
+own cycle 19 and so no earlier than the present sample's cycle 39.
+
+Both registers are plain ``clk_core`` registers with a load enable, as are the
+update stage's other settings and controls (``update_adapt``,
+``update_active``). The filter's integrated clock gates clock only its data
+words (delay line, regressors, hold words, products, sums, step and write
+registers). In the routed ``base`` partition the update stage's registers
+are clocked from leaf buffers of the ``clk_core`` tree, so the count's four
+flops join one of those existing leaf nets, and no clock buffer or clock
+gate is added. Synthesis gives the patched partition 26,752 cells beside its
+four macros, 36 more than the ``base`` revision, 4 of them the count's flops
+(run record "Function of the eco revision").
+
+``+test=eco`` checks the pause through the ports and runs on the ``eco``
+revision only. Its pulses are isolated, in pairs 1, 2, 5, 11, 12, 13 and 14
+samples apart, stretched by ``BLANK_HOLD`` and at random gaps, while channels
+run. A core reset lands while a window is open, and the first sample after
+it is a pulse on three bands. Every dump is checked against the model, which
+has the same pause, and the run fails on the ``base`` RTL.
+
+The change is made as a functional ECO on the routed ``base`` partition. The
+base RTL, clock tree, macros and the top are frozen. The ECO may add at most
+150 cells and move at most 400 in each partition, its flops join existing
+scan chains, and its netlist must be proved equivalent to the patched RTL. The
+RTL, reference model and testbench changes are kept as patches, which the
+build applies to copies of the sources, so that the ``base`` sources still
+rebuild the frozen database. Each level has its own sign-off configuration for
+the ``eco`` revision, with the limits of the ``base`` revision.
