@@ -66,32 +66,112 @@ input_ns = [0.0, 0.43]
 output_ns = [0.0, 0.49]
 
 # supply bumps
-# one bump a rail every 50 um on the M9 straps, VDD and VSS straps 25 um
-# apart; the VSS strap that crosses the PLL keep-out starts above it
+# written by scripts/bump_sources.py. Each bump is a 16 um pad on its M9
+# strap, given as 5 points along the strap from one edge of the pad to the other.
+# no VDD bump at (243.392, 28.2), whose pad would cover the PLL keep-out
+# no VSS bump at (269.392, 28.2), whose pad would cover the PLL keep-out
 [power]
 sources.VDD = [
-  ["M9", 37.0, 25.0], ["M9", 37.0, 75.0], ["M9", 37.0, 125.0], ["M9", 37.0, 175.0], ["M9", 37.0, 225.0],
-  ["M9", 87.0, 25.0], ["M9", 87.0, 75.0], ["M9", 87.0, 125.0], ["M9", 87.0, 175.0], ["M9", 87.0, 225.0],
-  ["M9", 137.0, 25.0], ["M9", 137.0, 75.0], ["M9", 137.0, 125.0], ["M9", 137.0, 175.0], ["M9", 137.0, 225.0],
-  ["M9", 187.0, 25.0], ["M9", 187.0, 75.0], ["M9", 187.0, 125.0], ["M9", 187.0, 175.0], ["M9", 187.0, 225.0],
-  ["M9", 237.0, 25.0], ["M9", 237.0, 75.0], ["M9", 237.0, 125.0], ["M9", 237.0, 175.0], ["M9", 237.0, 225.0],
-  ["M9", 287.0, 25.0], ["M9", 287.0, 75.0], ["M9", 287.0, 125.0], ["M9", 287.0, 175.0], ["M9", 287.0, 225.0],
-  ["M9", 337.0, 25.0], ["M9", 337.0, 75.0], ["M9", 337.0, 125.0], ["M9", 337.0, 175.0], ["M9", 337.0, 225.0],
-  ["M9", 387.0, 25.0], ["M9", 387.0, 75.0], ["M9", 387.0, 125.0], ["M9", 387.0, 175.0], ["M9", 387.0, 225.0],
-  ["M9", 437.0, 25.0], ["M9", 437.0, 75.0], ["M9", 437.0, 125.0], ["M9", 437.0, 175.0], ["M9", 437.0, 225.0],
-  ["M9", 487.0, 25.0], ["M9", 487.0, 75.0], ["M9", 487.0, 125.0], ["M9", 487.0, 175.0], ["M9", 487.0, 225.0],
+  ["M9", 35.392, 20.2], ["M9", 35.392, 24.2], ["M9", 35.392, 28.2], ["M9", 35.392, 32.2], ["M9", 35.392, 36.2],
+  ["M9", 35.392, 70.2], ["M9", 35.392, 74.2], ["M9", 35.392, 78.2], ["M9", 35.392, 82.2], ["M9", 35.392, 86.2],
+  ["M9", 35.392, 120.2], ["M9", 35.392, 124.2], ["M9", 35.392, 128.2], ["M9", 35.392, 132.2], ["M9", 35.392, 136.2],
+  ["M9", 35.392, 170.2], ["M9", 35.392, 174.2], ["M9", 35.392, 178.2], ["M9", 35.392, 182.2], ["M9", 35.392, 186.2],
+  ["M9", 35.392, 220.2], ["M9", 35.392, 224.2], ["M9", 35.392, 228.2], ["M9", 35.392, 232.2], ["M9", 35.392, 236.2],
+  ["M9", 87.392, 20.2], ["M9", 87.392, 24.2], ["M9", 87.392, 28.2], ["M9", 87.392, 32.2], ["M9", 87.392, 36.2],
+  ["M9", 87.392, 70.2], ["M9", 87.392, 74.2], ["M9", 87.392, 78.2], ["M9", 87.392, 82.2], ["M9", 87.392, 86.2],
+  ["M9", 87.392, 120.2], ["M9", 87.392, 124.2], ["M9", 87.392, 128.2], ["M9", 87.392, 132.2], ["M9", 87.392, 136.2],
+  ["M9", 87.392, 170.2], ["M9", 87.392, 174.2], ["M9", 87.392, 178.2], ["M9", 87.392, 182.2], ["M9", 87.392, 186.2],
+  ["M9", 87.392, 220.2], ["M9", 87.392, 224.2], ["M9", 87.392, 228.2], ["M9", 87.392, 232.2], ["M9", 87.392, 236.2],
+  ["M9", 139.392, 20.2], ["M9", 139.392, 24.2], ["M9", 139.392, 28.2], ["M9", 139.392, 32.2], ["M9", 139.392, 36.2],
+  ["M9", 139.392, 70.2], ["M9", 139.392, 74.2], ["M9", 139.392, 78.2], ["M9", 139.392, 82.2], ["M9", 139.392, 86.2],
+  ["M9", 139.392, 120.2], ["M9", 139.392, 124.2], ["M9", 139.392, 128.2], ["M9", 139.392, 132.2], ["M9", 139.392, 136.2],
+  ["M9", 139.392, 170.2], ["M9", 139.392, 174.2], ["M9", 139.392, 178.2], ["M9", 139.392, 182.2], ["M9", 139.392, 186.2],
+  ["M9", 139.392, 220.2], ["M9", 139.392, 224.2], ["M9", 139.392, 228.2], ["M9", 139.392, 232.2], ["M9", 139.392, 236.2],
+  ["M9", 191.392, 20.2], ["M9", 191.392, 24.2], ["M9", 191.392, 28.2], ["M9", 191.392, 32.2], ["M9", 191.392, 36.2],
+  ["M9", 191.392, 70.2], ["M9", 191.392, 74.2], ["M9", 191.392, 78.2], ["M9", 191.392, 82.2], ["M9", 191.392, 86.2],
+  ["M9", 191.392, 120.2], ["M9", 191.392, 124.2], ["M9", 191.392, 128.2], ["M9", 191.392, 132.2], ["M9", 191.392, 136.2],
+  ["M9", 191.392, 170.2], ["M9", 191.392, 174.2], ["M9", 191.392, 178.2], ["M9", 191.392, 182.2], ["M9", 191.392, 186.2],
+  ["M9", 191.392, 220.2], ["M9", 191.392, 224.2], ["M9", 191.392, 228.2], ["M9", 191.392, 232.2], ["M9", 191.392, 236.2],
+  ["M9", 243.392, 70.2], ["M9", 243.392, 74.2], ["M9", 243.392, 78.2], ["M9", 243.392, 82.2], ["M9", 243.392, 86.2],
+  ["M9", 243.392, 120.2], ["M9", 243.392, 124.2], ["M9", 243.392, 128.2], ["M9", 243.392, 132.2], ["M9", 243.392, 136.2],
+  ["M9", 243.392, 170.2], ["M9", 243.392, 174.2], ["M9", 243.392, 178.2], ["M9", 243.392, 182.2], ["M9", 243.392, 186.2],
+  ["M9", 243.392, 220.2], ["M9", 243.392, 224.2], ["M9", 243.392, 228.2], ["M9", 243.392, 232.2], ["M9", 243.392, 236.2],
+  ["M9", 295.392, 20.2], ["M9", 295.392, 24.2], ["M9", 295.392, 28.2], ["M9", 295.392, 32.2], ["M9", 295.392, 36.2],
+  ["M9", 295.392, 70.2], ["M9", 295.392, 74.2], ["M9", 295.392, 78.2], ["M9", 295.392, 82.2], ["M9", 295.392, 86.2],
+  ["M9", 295.392, 120.2], ["M9", 295.392, 124.2], ["M9", 295.392, 128.2], ["M9", 295.392, 132.2], ["M9", 295.392, 136.2],
+  ["M9", 295.392, 170.2], ["M9", 295.392, 174.2], ["M9", 295.392, 178.2], ["M9", 295.392, 182.2], ["M9", 295.392, 186.2],
+  ["M9", 295.392, 220.2], ["M9", 295.392, 224.2], ["M9", 295.392, 228.2], ["M9", 295.392, 232.2], ["M9", 295.392, 236.2],
+  ["M9", 347.392, 20.2], ["M9", 347.392, 24.2], ["M9", 347.392, 28.2], ["M9", 347.392, 32.2], ["M9", 347.392, 36.2],
+  ["M9", 347.392, 70.2], ["M9", 347.392, 74.2], ["M9", 347.392, 78.2], ["M9", 347.392, 82.2], ["M9", 347.392, 86.2],
+  ["M9", 347.392, 120.2], ["M9", 347.392, 124.2], ["M9", 347.392, 128.2], ["M9", 347.392, 132.2], ["M9", 347.392, 136.2],
+  ["M9", 347.392, 170.2], ["M9", 347.392, 174.2], ["M9", 347.392, 178.2], ["M9", 347.392, 182.2], ["M9", 347.392, 186.2],
+  ["M9", 347.392, 220.2], ["M9", 347.392, 224.2], ["M9", 347.392, 228.2], ["M9", 347.392, 232.2], ["M9", 347.392, 236.2],
+  ["M9", 399.392, 20.2], ["M9", 399.392, 24.2], ["M9", 399.392, 28.2], ["M9", 399.392, 32.2], ["M9", 399.392, 36.2],
+  ["M9", 399.392, 70.2], ["M9", 399.392, 74.2], ["M9", 399.392, 78.2], ["M9", 399.392, 82.2], ["M9", 399.392, 86.2],
+  ["M9", 399.392, 120.2], ["M9", 399.392, 124.2], ["M9", 399.392, 128.2], ["M9", 399.392, 132.2], ["M9", 399.392, 136.2],
+  ["M9", 399.392, 170.2], ["M9", 399.392, 174.2], ["M9", 399.392, 178.2], ["M9", 399.392, 182.2], ["M9", 399.392, 186.2],
+  ["M9", 399.392, 220.2], ["M9", 399.392, 224.2], ["M9", 399.392, 228.2], ["M9", 399.392, 232.2], ["M9", 399.392, 236.2],
+  ["M9", 451.392, 20.2], ["M9", 451.392, 24.2], ["M9", 451.392, 28.2], ["M9", 451.392, 32.2], ["M9", 451.392, 36.2],
+  ["M9", 451.392, 70.2], ["M9", 451.392, 74.2], ["M9", 451.392, 78.2], ["M9", 451.392, 82.2], ["M9", 451.392, 86.2],
+  ["M9", 451.392, 120.2], ["M9", 451.392, 124.2], ["M9", 451.392, 128.2], ["M9", 451.392, 132.2], ["M9", 451.392, 136.2],
+  ["M9", 451.392, 170.2], ["M9", 451.392, 174.2], ["M9", 451.392, 178.2], ["M9", 451.392, 182.2], ["M9", 451.392, 186.2],
+  ["M9", 451.392, 220.2], ["M9", 451.392, 224.2], ["M9", 451.392, 228.2], ["M9", 451.392, 232.2], ["M9", 451.392, 236.2],
+  ["M9", 503.392, 20.2], ["M9", 503.392, 24.2], ["M9", 503.392, 28.2], ["M9", 503.392, 32.2], ["M9", 503.392, 36.2],
+  ["M9", 503.392, 70.2], ["M9", 503.392, 74.2], ["M9", 503.392, 78.2], ["M9", 503.392, 82.2], ["M9", 503.392, 86.2],
+  ["M9", 503.392, 120.2], ["M9", 503.392, 124.2], ["M9", 503.392, 128.2], ["M9", 503.392, 132.2], ["M9", 503.392, 136.2],
+  ["M9", 503.392, 170.2], ["M9", 503.392, 174.2], ["M9", 503.392, 178.2], ["M9", 503.392, 182.2], ["M9", 503.392, 186.2],
+  ["M9", 503.392, 220.2], ["M9", 503.392, 224.2], ["M9", 503.392, 228.2], ["M9", 503.392, 232.2], ["M9", 503.392, 236.2],
 ]
 sources.VSS = [
-  ["M9", 12.0, 25.0], ["M9", 12.0, 75.0], ["M9", 12.0, 125.0], ["M9", 12.0, 175.0], ["M9", 12.0, 225.0],
-  ["M9", 62.0, 25.0], ["M9", 62.0, 75.0], ["M9", 62.0, 125.0], ["M9", 62.0, 175.0], ["M9", 62.0, 225.0],
-  ["M9", 112.0, 25.0], ["M9", 112.0, 75.0], ["M9", 112.0, 125.0], ["M9", 112.0, 175.0], ["M9", 112.0, 225.0],
-  ["M9", 162.0, 25.0], ["M9", 162.0, 75.0], ["M9", 162.0, 125.0], ["M9", 162.0, 175.0], ["M9", 162.0, 225.0],
-  ["M9", 212.0, 25.0], ["M9", 212.0, 75.0], ["M9", 212.0, 125.0], ["M9", 212.0, 175.0], ["M9", 212.0, 225.0],
-  ["M9", 262.0, 75.0], ["M9", 262.0, 125.0], ["M9", 262.0, 175.0], ["M9", 262.0, 225.0], ["M9", 312.0, 25.0],
-  ["M9", 312.0, 75.0], ["M9", 312.0, 125.0], ["M9", 312.0, 175.0], ["M9", 312.0, 225.0], ["M9", 362.0, 25.0],
-  ["M9", 362.0, 75.0], ["M9", 362.0, 125.0], ["M9", 362.0, 175.0], ["M9", 362.0, 225.0], ["M9", 412.0, 25.0],
-  ["M9", 412.0, 75.0], ["M9", 412.0, 125.0], ["M9", 412.0, 175.0], ["M9", 412.0, 225.0], ["M9", 462.0, 25.0],
-  ["M9", 462.0, 75.0], ["M9", 462.0, 125.0], ["M9", 462.0, 175.0], ["M9", 462.0, 225.0],
+  ["M9", 9.392, 20.2], ["M9", 9.392, 24.2], ["M9", 9.392, 28.2], ["M9", 9.392, 32.2], ["M9", 9.392, 36.2],
+  ["M9", 9.392, 70.2], ["M9", 9.392, 74.2], ["M9", 9.392, 78.2], ["M9", 9.392, 82.2], ["M9", 9.392, 86.2],
+  ["M9", 9.392, 120.2], ["M9", 9.392, 124.2], ["M9", 9.392, 128.2], ["M9", 9.392, 132.2], ["M9", 9.392, 136.2],
+  ["M9", 9.392, 170.2], ["M9", 9.392, 174.2], ["M9", 9.392, 178.2], ["M9", 9.392, 182.2], ["M9", 9.392, 186.2],
+  ["M9", 9.392, 220.2], ["M9", 9.392, 224.2], ["M9", 9.392, 228.2], ["M9", 9.392, 232.2], ["M9", 9.392, 236.2],
+  ["M9", 61.392, 20.2], ["M9", 61.392, 24.2], ["M9", 61.392, 28.2], ["M9", 61.392, 32.2], ["M9", 61.392, 36.2],
+  ["M9", 61.392, 70.2], ["M9", 61.392, 74.2], ["M9", 61.392, 78.2], ["M9", 61.392, 82.2], ["M9", 61.392, 86.2],
+  ["M9", 61.392, 120.2], ["M9", 61.392, 124.2], ["M9", 61.392, 128.2], ["M9", 61.392, 132.2], ["M9", 61.392, 136.2],
+  ["M9", 61.392, 170.2], ["M9", 61.392, 174.2], ["M9", 61.392, 178.2], ["M9", 61.392, 182.2], ["M9", 61.392, 186.2],
+  ["M9", 61.392, 220.2], ["M9", 61.392, 224.2], ["M9", 61.392, 228.2], ["M9", 61.392, 232.2], ["M9", 61.392, 236.2],
+  ["M9", 113.392, 20.2], ["M9", 113.392, 24.2], ["M9", 113.392, 28.2], ["M9", 113.392, 32.2], ["M9", 113.392, 36.2],
+  ["M9", 113.392, 70.2], ["M9", 113.392, 74.2], ["M9", 113.392, 78.2], ["M9", 113.392, 82.2], ["M9", 113.392, 86.2],
+  ["M9", 113.392, 120.2], ["M9", 113.392, 124.2], ["M9", 113.392, 128.2], ["M9", 113.392, 132.2], ["M9", 113.392, 136.2],
+  ["M9", 113.392, 170.2], ["M9", 113.392, 174.2], ["M9", 113.392, 178.2], ["M9", 113.392, 182.2], ["M9", 113.392, 186.2],
+  ["M9", 113.392, 220.2], ["M9", 113.392, 224.2], ["M9", 113.392, 228.2], ["M9", 113.392, 232.2], ["M9", 113.392, 236.2],
+  ["M9", 165.392, 20.2], ["M9", 165.392, 24.2], ["M9", 165.392, 28.2], ["M9", 165.392, 32.2], ["M9", 165.392, 36.2],
+  ["M9", 165.392, 70.2], ["M9", 165.392, 74.2], ["M9", 165.392, 78.2], ["M9", 165.392, 82.2], ["M9", 165.392, 86.2],
+  ["M9", 165.392, 120.2], ["M9", 165.392, 124.2], ["M9", 165.392, 128.2], ["M9", 165.392, 132.2], ["M9", 165.392, 136.2],
+  ["M9", 165.392, 170.2], ["M9", 165.392, 174.2], ["M9", 165.392, 178.2], ["M9", 165.392, 182.2], ["M9", 165.392, 186.2],
+  ["M9", 165.392, 220.2], ["M9", 165.392, 224.2], ["M9", 165.392, 228.2], ["M9", 165.392, 232.2], ["M9", 165.392, 236.2],
+  ["M9", 217.392, 20.2], ["M9", 217.392, 24.2], ["M9", 217.392, 28.2], ["M9", 217.392, 32.2], ["M9", 217.392, 36.2],
+  ["M9", 217.392, 70.2], ["M9", 217.392, 74.2], ["M9", 217.392, 78.2], ["M9", 217.392, 82.2], ["M9", 217.392, 86.2],
+  ["M9", 217.392, 120.2], ["M9", 217.392, 124.2], ["M9", 217.392, 128.2], ["M9", 217.392, 132.2], ["M9", 217.392, 136.2],
+  ["M9", 217.392, 170.2], ["M9", 217.392, 174.2], ["M9", 217.392, 178.2], ["M9", 217.392, 182.2], ["M9", 217.392, 186.2],
+  ["M9", 217.392, 220.2], ["M9", 217.392, 224.2], ["M9", 217.392, 228.2], ["M9", 217.392, 232.2], ["M9", 217.392, 236.2],
+  ["M9", 269.392, 70.2], ["M9", 269.392, 74.2], ["M9", 269.392, 78.2], ["M9", 269.392, 82.2], ["M9", 269.392, 86.2],
+  ["M9", 269.392, 120.2], ["M9", 269.392, 124.2], ["M9", 269.392, 128.2], ["M9", 269.392, 132.2], ["M9", 269.392, 136.2],
+  ["M9", 269.392, 170.2], ["M9", 269.392, 174.2], ["M9", 269.392, 178.2], ["M9", 269.392, 182.2], ["M9", 269.392, 186.2],
+  ["M9", 269.392, 220.2], ["M9", 269.392, 224.2], ["M9", 269.392, 228.2], ["M9", 269.392, 232.2], ["M9", 269.392, 236.2],
+  ["M9", 321.392, 20.2], ["M9", 321.392, 24.2], ["M9", 321.392, 28.2], ["M9", 321.392, 32.2], ["M9", 321.392, 36.2],
+  ["M9", 321.392, 70.2], ["M9", 321.392, 74.2], ["M9", 321.392, 78.2], ["M9", 321.392, 82.2], ["M9", 321.392, 86.2],
+  ["M9", 321.392, 120.2], ["M9", 321.392, 124.2], ["M9", 321.392, 128.2], ["M9", 321.392, 132.2], ["M9", 321.392, 136.2],
+  ["M9", 321.392, 170.2], ["M9", 321.392, 174.2], ["M9", 321.392, 178.2], ["M9", 321.392, 182.2], ["M9", 321.392, 186.2],
+  ["M9", 321.392, 220.2], ["M9", 321.392, 224.2], ["M9", 321.392, 228.2], ["M9", 321.392, 232.2], ["M9", 321.392, 236.2],
+  ["M9", 373.392, 20.2], ["M9", 373.392, 24.2], ["M9", 373.392, 28.2], ["M9", 373.392, 32.2], ["M9", 373.392, 36.2],
+  ["M9", 373.392, 70.2], ["M9", 373.392, 74.2], ["M9", 373.392, 78.2], ["M9", 373.392, 82.2], ["M9", 373.392, 86.2],
+  ["M9", 373.392, 120.2], ["M9", 373.392, 124.2], ["M9", 373.392, 128.2], ["M9", 373.392, 132.2], ["M9", 373.392, 136.2],
+  ["M9", 373.392, 170.2], ["M9", 373.392, 174.2], ["M9", 373.392, 178.2], ["M9", 373.392, 182.2], ["M9", 373.392, 186.2],
+  ["M9", 373.392, 220.2], ["M9", 373.392, 224.2], ["M9", 373.392, 228.2], ["M9", 373.392, 232.2], ["M9", 373.392, 236.2],
+  ["M9", 425.392, 20.2], ["M9", 425.392, 24.2], ["M9", 425.392, 28.2], ["M9", 425.392, 32.2], ["M9", 425.392, 36.2],
+  ["M9", 425.392, 70.2], ["M9", 425.392, 74.2], ["M9", 425.392, 78.2], ["M9", 425.392, 82.2], ["M9", 425.392, 86.2],
+  ["M9", 425.392, 120.2], ["M9", 425.392, 124.2], ["M9", 425.392, 128.2], ["M9", 425.392, 132.2], ["M9", 425.392, 136.2],
+  ["M9", 425.392, 170.2], ["M9", 425.392, 174.2], ["M9", 425.392, 178.2], ["M9", 425.392, 182.2], ["M9", 425.392, 186.2],
+  ["M9", 425.392, 220.2], ["M9", 425.392, 224.2], ["M9", 425.392, 228.2], ["M9", 425.392, 232.2], ["M9", 425.392, 236.2],
+  ["M9", 477.392, 20.2], ["M9", 477.392, 24.2], ["M9", 477.392, 28.2], ["M9", 477.392, 32.2], ["M9", 477.392, 36.2],
+  ["M9", 477.392, 70.2], ["M9", 477.392, 74.2], ["M9", 477.392, 78.2], ["M9", 477.392, 82.2], ["M9", 477.392, 86.2],
+  ["M9", 477.392, 120.2], ["M9", 477.392, 124.2], ["M9", 477.392, 128.2], ["M9", 477.392, 132.2], ["M9", 477.392, 136.2],
+  ["M9", 477.392, 170.2], ["M9", 477.392, 174.2], ["M9", 477.392, 178.2], ["M9", 477.392, 182.2], ["M9", 477.392, 186.2],
+  ["M9", 477.392, 220.2], ["M9", 477.392, 224.2], ["M9", 477.392, 228.2], ["M9", 477.392, 232.2], ["M9", 477.392, 236.2],
 ]
 
 [[macro]]

@@ -271,8 +271,14 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.48 -pitch 10.8 -offset 4.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 6.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 23.4 -pitch 50.0 -offset 12.0
+# M8 carries no signal, so its straps stand at half the old pitch to spread
+# the bumps' current sideways
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 12.5 -offset 6.0
+
+# One M9 strap under each bump column, VSS first. The 20 columns stand 26 um
+# apart and symmetric about the die's middle, so that the outer VSS and VDD
+# columns lie over the wing macros at both edges.
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 24.4 -pitch 52.0 -offset 9.392
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -284,9 +290,17 @@ define_pdn_grid -name partitions -voltage_domains CORE -macro -cells bb_band \
   -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
 
+# The SRAMs' M4 supply pins take their current through M5 alone. Straps of
+# 0.216 um every 2.88 um over each SRAM, in place of the core's 0.12 um every
+# 10.8 um, give each pin and each M6 strap above several vias.
+# The grid ends halfway into the halo, so that the core's straps still reach
+# the rails of the first rows beside each SRAM.
+set sram_grid_halo [expr {$macro_halo / 2}]
 define_pdn_grid -name srams -voltage_domains CORE -macro -cells $macro_masters \
-  -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+  -halo [list $sram_grid_halo $sram_grid_halo $sram_grid_halo $sram_grid_halo]
+add_pdn_stripe -grid srams -layer M5 -width 0.216 -spacing 0.072 -pitch 2.88 -offset 1.0
 add_pdn_connect -grid srams -layers {M4 M5}
+add_pdn_connect -grid srams -layers {M5 M6}
 pdngen
 
 check_supplies
