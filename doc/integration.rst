@@ -164,17 +164,45 @@ around it.
 Supply
 ------
 
-The block is fed from bumps on M9 at an assumed pitch of 50 um, which puts
-about 10 x 5 bump sites over it, alternating VDD and VSS. The M9 straps, which
-are the block's supply pins, lie at a pitch of 50 um under the bump columns,
-and the M8 straps at 25 um carry the supply down to the M7 mesh and the
-partitions' M6 supply pins. No strap lies over the keep-out. The chip must
-confirm the bump pitch, and the grid is derived again if it differs.
+The block is fed from bumps on M9. Each bump is a 16 x 16 um pad centred on an
+M9 strap, and the M9 straps are the block's supply pins. The bump columns
+alternate VSS and VDD from the west edge and lie symmetric about the middle of
+the block, so that the SRAMs against the west and east edges have a bump of
+each rail within about 27 um of its middle. The M8 straps, at 12.5 um for each
+rail, carry the supply down to the M7 mesh and the partitions' M6 supply pins.
+No strap lies over the keep-out, and the two bumps whose pads would cover it
+are left out. The chip must provide this bump map and pad size, and the grid
+is derived again if either differs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - VSS
+     - VDD
+   * - pad
+     - 16 x 16 um
+     - 16 x 16 um
+   * - columns (x of the pad centre)
+     - 10, at 9.392 + 52 k um (9.392 to 477.392)
+     - 10, at 35.392 + 52 k um (35.392 to 503.392)
+   * - rows (y of the pad centre)
+     - 5, at 28.2 + 50 j um (28.2 to 228.2)
+     - 5, at 28.2 + 50 j um (28.2 to 228.2)
+   * - pitch of the rail
+     - 52 um in x, 50 um in y
+     - 52 um in x, 50 um in y
+   * - left out (over the keep-out)
+     - (269.392, 28.2)
+     - (243.392, 28.2)
+   * - bumps
+     - 49
+     - 49
 
 The static IR drop limit of 3% per rail is used up inside the block (1% in
-each partition and 2% at the top), with the bumps taken as ideal sources. Any
-drop in the package and the chip's own grid above the bumps comes on top of
-it.
+each partition and 2% at the top), with each bump taken as an ideal source
+over its pad's length of strap. Any drop in the package, the bumps and the
+chip's own grid above them comes on top of it.
 
 Scan at the chip
 ----------------

@@ -171,6 +171,16 @@ the die. Commit is the one whose files reproduce the run; runs marked
      - 59 of 61 deck items failed on the misplaced partitions
      - 131,478
      - f7a02bf
+   * - :doc:`010-ir`, supply grid and bump map
+     - isfahan_bb
+     - GDS (flow); sign-off ``ir`` not finished
+     - +58.6 (flow)
+     - 0
+     - +8.0 (FF, flow)
+     - 2 at global route, 0 after
+     - 0 (flow)
+     - 131,478
+     - da4aded
 
 Records without layout figures: :doc:`004-bench` (the testbench against the
 RTL, and the faults it found) and :doc:`006-mutants` (mutant runs at both
