@@ -20,7 +20,9 @@ Before
           fail drop/VSS: 2.6413 % (at most 2), 18.5 mV at u_merger.u_buffer.u_macro (504.296, 197.04)
 
 The rebuilt reference read the same VDD figure (``Worstcase IR drop:
-2.45e-02 V``, ``Percentage drop : 3.50 %``, 33.1 mW in all).
+2.45e-02 V``, ``Percentage drop : 3.50 %``, 33.1 mW in all). Its VSS
+analysis was stopped unfinished to free the machine, so the VSS figure above
+is the one of run record 008.
 
 Diagnosis
 ---------
