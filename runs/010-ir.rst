@@ -76,6 +76,16 @@ edge.
 Figures
 -------
 
+The VDD analysis of the new grid read::
+
+    Total power      : 3.30e-02 W
+    Worstcase IR drop: 7.66e-03 V
+    Percentage drop  : 1.09 %
+
+The lowest voltage, 0.692341 V, is still at the middle of
+``u_code_server.code_bank[1].u_code_store.u_macro`` (8.36, 181.872 um), and
+the average drop fell from 3.88 to 0.70 mV.
+
 .. list-table::
    :header-rows: 1
 
@@ -84,7 +94,7 @@ Figures
      - After (``da4aded``)
    * - drop on VDD (sign-off, at TT)
      - 3.50%, 24.5 mV at the west code memory
-     - not obtained
+     - 1.09%, 7.66 mV at the same memory
    * - drop on VSS (sign-off, at TT)
      - 2.64%, 18.5 mV at the dump buffer
      - not obtained
@@ -109,22 +119,20 @@ The overflow of both builds lies in the spine (x 228 to 347 um, y 133 to
 both. The worst setup path at SS moved to the code server
 (``u_code_server.step_a[20]`` to ``u_code_server.f_a[5]``), whose launch
 clock arrives 61 ps after its capture clock. The new M5 straps over the
-SRAMs change the placer's routing estimate there, and the clock tree of that
-corner came out differently. Setup is still met at every corner.
+SRAMs change the placer's routing estimate there, and the clock tree came out
+differently. Setup is still met at every corner in the flow.
 
 Not checked
 -----------
 
-The drop on the new grid is not known. Its ``--only ir`` run had built the
-workload's activity and power, and was still in the ``grid`` check of VDD
-after 30 minutes, when this record was written. The fix is therefore
-unproven, and ``ir`` stays open.
-
+The VSS analysis of the same run had not finished when this record was
+written, so the VSS drop of the new grid is not known and ``ir`` stays open.
+The run's output lies in the project's ``build/signoff/ir-work``.
 
 No whole sign-off run was made on the new grid. ``drc``, ``lvs``,
-``routing``, ``slack`` and ``grid`` of the sign-off command were not run on
-it; the flow's own ``drt::check_drc`` on the final database found no
-violation. A run of ``routing`` was started and stopped unfinished to free the
-machine for the drop analysis. The partition was not changed, so its 0.95%
-stands. The split of the gain between the bump map, the pad model and the
-straps was not measured.
+``routing`` and ``slack`` of the sign-off command were not run on it, and
+the flow's own ``drt::check_drc`` on the final database found no violation.
+A run of ``routing`` was started and stopped unfinished to free the machine
+for the drop analysis. The partition was not changed, so its 0.95% stands.
+The split of the gain between the bump map, the pad model and the straps
+was not measured.
