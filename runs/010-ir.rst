@@ -76,13 +76,17 @@ edge.
 Figures
 -------
 
-The VDD analysis of the new grid read::
+The analyses of the new grid read, for VDD and then VSS::
 
     Total power      : 3.30e-02 W
     Worstcase IR drop: 7.66e-03 V
     Percentage drop  : 1.09 %
 
-The lowest voltage, 0.692341 V, is still at the middle of
+    Total power      : 3.30e-02 W
+    Worstcase IR drop: 8.51e-03 V
+    Percentage drop  : 1.22 %
+
+The lowest VDD voltage, 0.692341 V, is still at the middle of
 ``u_code_server.code_bank[1].u_code_store.u_macro`` (8.36, 181.872 um), and
 the average drop fell from 3.88 to 0.70 mV.
 
@@ -97,7 +101,7 @@ the average drop fell from 3.88 to 0.70 mV.
      - 1.09%, 7.66 mV at the same memory
    * - drop on VSS (sign-off, at TT)
      - 2.64%, 18.5 mV at the dump buffer
-     - not obtained
+     - 1.22%, 8.51 mV
    * - global route overflow (last pass)
      - 1 track
      - 2 tracks
@@ -125,8 +129,8 @@ differently. Setup is still met at every corner in the flow.
 Not checked
 -----------
 
-The VSS analysis of the same run had not finished when this record was
-written, so the VSS drop of the new grid is not known and ``ir`` stays open.
+The VSS figures were read from the analysis log of the run before the run
+had written its report, and the place of the worst VSS point was not read.
 The run's output lies in the project's ``build/signoff/ir-work``.
 
 No whole sign-off run was made on the new grid. ``drc``, ``lvs``,

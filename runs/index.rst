@@ -173,7 +173,7 @@ the die. Commit is the one whose files reproduce the run; runs marked
      - f7a02bf
    * - :doc:`010-ir`, supply grid and bump map
      - isfahan_bb
-     - GDS (flow); sign-off ``ir``: VDD 1.09%, VSS not finished
+     - GDS (flow); sign-off ``ir``: VDD 1.09%, VSS 1.22%
      - +58.6 (flow)
      - 0
      - +8.0 (FF, flow)
