@@ -101,7 +101,7 @@ the average drop fell from 3.88 to 0.70 mV.
      - 1.09%, 7.66 mV at the same memory
    * - drop on VSS (sign-off, at TT)
      - 2.64%, 18.5 mV at the dump buffer
-     - 1.22%, 8.51 mV
+     - 1.22%, 8.51 mV at the dump buffer
    * - global route overflow (last pass)
      - 1 track
      - 2 tracks
@@ -129,9 +129,14 @@ differently. Setup is still met at every corner in the flow.
 Not checked
 -----------
 
-The VSS figures were read from the analysis log of the run before the run
-had written its report, and the place of the worst VSS point was not read.
-The run's output lies in the project's ``build/signoff/ir-work``.
+The run's report (``build/signoff/ir-work``) read::
+
+    FAIL  ir           2 of 3 items passed, 4818 s
+            fail pending/*: nothing fails under the pending row isfahan_bb:ir: remove the row
+
+Both drop items passed (1.0941% on VDD, 1.2161% on VSS at
+``u_merger.u_buffer.u_macro``), and the row was removed from the pending
+list. The group was not run again after that.
 
 No whole sign-off run was made on the new grid. ``drc``, ``lvs``,
 ``routing`` and ``slack`` of the sign-off command were not run on it, and
