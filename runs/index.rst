@@ -201,6 +201,16 @@ the die. Commit is the one whose files reproduce the run; runs marked
      - 0
      - 131,476
      - ded4ff2
+   * - :doc:`010-ir`, supply grid and bump map
+     - isfahan_bb
+     - GDS (flow); sign-off ``ir``: VDD 1.09%, VSS 1.22%
+     - +58.6 (flow)
+     - 0
+     - +8.0 (FF, flow)
+     - 2 at global route, 0 after
+     - 0 (flow)
+     - 131,478
+     - da4aded
 
 Records without layout figures: :doc:`004-bench` (the testbench against the
 RTL, and the faults it found) and :doc:`006-mutants` (mutant runs at both
