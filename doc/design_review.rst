@@ -163,7 +163,15 @@ failed and were fixed in the RTL.
        the word since the refill read it.
      - ``+test=refills``, 44 restarts whose ``LFSR_WRITE`` follows the
        start's ``CHAN_START`` by 0 to 43 cycles, each restarted channel
-       sustained and its dumps checked against the model
+       sustained and its dumps checked against the model. The sweep
+       assumes that a start's requests are read within 45 cycles of its
+       ``CHAN_START``. The same run checks this at its end on every band,
+       with the server idle: an ``LFSR_WRITE`` of another generation taken
+       45 cycles after a start must leave ``CODE_DROPPED`` unchanged. On a
+       copy of the RTL whose code request queues keep each request back
+       until it has waited 12 cycles, the check fails on all four bands
+       with one request dropped each. With 8 cycles it passes, and 9 to 11
+       were not tried.
    * - R14
      - All twelve lanes dump in one slot and again 33 cycles later, at the
        first sample of the next slot. The merger takes one packet a band at
@@ -175,8 +183,14 @@ failed and were fixed in the RTL.
        response to the read response register. The lane's register is then
        empty 6 cycles before its next dump.
      - ``+test=workload``, every lane of every band dumping twice within
-       33 cycles, with every expected dump received and ``DUMPS_LOST``
-       reading zero
+       33 cycles, with every expected dump received, each aligned channel
+       checked for both of its dumps, and ``DUMPS_LOST`` reading zero. The
+       6 spare cycles were checked on a copy of the RTL whose lane register
+       still counts as full for some cycles after the link has taken its
+       dump. With 5 extra cycles every dump arrives. With 6, lane 2 of band
+       3 loses the dumps of its odd slots (3 to 15), which the lane check
+       reports by slot, with 370 of the 384 aligned dumps and
+       ``DUMPS_LOST`` at 14.
    * - R15
      - After a reset each FIFO's write side leaves reset through its own
        synchronizer, so the bands can start one ADC sample apart and their

@@ -212,6 +212,20 @@ the die. Commit is the one whose files reproduce the run; runs marked
      - 131,478
      - da4aded
 
+   * - :doc:`015-eco-layout`, the ECO on the routed partition
+     - bb_band (eco)
+     - GDS
+     - +30.5 (flow), +36.9 (sign-off)
+     - 0
+     - +7.9 (FF, flow), +7.2 (sign-off)
+     - incremental
+     - 0
+     - 13,920
+     - working tree
+
 Records without layout figures: :doc:`004-bench` (the testbench against the
-RTL, and the faults it found) and :doc:`006-mutants` (mutant runs at both
-levels).
+RTL, and the faults it found), :doc:`006-mutants` (mutant runs at both
+levels), :doc:`009-bench` (the testbench's run time and the checks of review
+cases R13 and R14), :doc:`013-sizes` (cells by unit and the top's growth in
+layout) and :doc:`014-eco-function` (the eco revision's patches and
+testbench).

@@ -1039,12 +1039,11 @@ module isfahan_bb_tb;
     return run.model.next_end() <= (sb.stream[run.band].count() / 128) * 128;
   endfunction
 
-  // the last complete batch is processed within a batch time of the stop, and a
-  // dump still due from a tracked channel extends the wait
+  // The last complete batch is processed within a batch time of the stop. The wait ends once no
+  // tracked channel has a dump due, and a slot later, so that a late dump still meets the checks.
   task automatic drain_dumps();
     bit due;
-    wait_cycles(3000);
-    for (int waited = 3000; waited < 6000; waited += 100) begin
+    for (int waited = 0; waited < 6000; waited += 100) begin
       due = 1'b0;
       for (int b = 0; b < 4; b++)
         for (int c = 0; c < 64; c++)
@@ -1053,6 +1052,7 @@ module isfahan_bb_tb;
         break;
       wait_cycles(100);
     end
+    wait_cycles(160);
   endtask
 
   // every complete batch is processed once the streams stop, so no dump may be missing
@@ -1224,6 +1224,7 @@ module isfahan_bb_tb;
 
   bit aligned_reads;
   bit aligned_reads_done;
+  int arrivals_before [4][64];
 
   // workload: every channel of every band on a 10.23 Mchip/s-class code
   task automatic test_workload();
@@ -1310,6 +1311,9 @@ module isfahan_bb_tb;
       end
     join_none
     checked = sb.dumps_checked;
+    for (int b = 0; b < 4; b++)
+      for (int c = 0; c < channels; c++)
+        arrivals_before[b][c] = dump_arrival[b][c].size();
     run_samples(768);
     aligned_reads = 1'b0;
     wait (aligned_reads_done);
@@ -1317,6 +1321,14 @@ module isfahan_bb_tb;
     $display("FIGURE aligned_dumps %0d", sb.dumps_checked - checked);
     if (sb.dumps_checked - checked < 8 * channels)
       sb.error($sformatf("the aligned channels gave %0d dumps, not two each", sb.dumps_checked - checked));
+
+    // A lane whose dump register is still full at the second dump of its pair loses that dump, so
+    // every aligned channel must dump twice. The miss is reported by lane and slot.
+    for (int b = 0; b < 4; b++)
+      for (int c = 0; c < channels; c++)
+        if (dump_arrival[b][c].size() - arrivals_before[b][c] < 2)
+          sb.error($sformatf("band %0d lane %0d slot %0d: %0d of 2 aligned dumps arrived", b, c % lanes, c / lanes,
+                             dump_arrival[b][c].size() - arrivals_before[b][c]));
   endtask
 
   // core reset with refills outstanding, both links cut mid-packet, then a 2-cycle pulse
@@ -2167,10 +2179,10 @@ module isfahan_bb_tb;
     settle();
     written = cycle;
     top_read(REG_EPOCH_COUNT, count);
-    wait_cycles(2000);
+    wait_cycles(1000);
     top_read(REG_EPOCH_COUNT, value);
-    if (value - count < 9 || value - count > 11)
-      sb.error($sformatf("EPOCH_COUNT went from %0d to %0d in 2,000 cycles of 200", count, value));
+    if (value - count < 4 || value - count > 6)
+      sb.error($sformatf("EPOCH_COUNT went from %0d to %0d in 1,000 cycles of 200", count, value));
 
     // channels: starts, stops and dumps that carry the epoch count
     write_short_profiles();

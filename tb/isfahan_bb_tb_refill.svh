@@ -40,6 +40,61 @@
            + 256 >= window_end;
   endfunction
 
+  // a 128-chip memory code on a profile that the linear runs leave free
+  localparam int PROBE_PROFILE = 6;
+  localparam int PROBE_ROW = 600;
+  localparam int PROBE_CHANNEL = 13;
+
+  // latest LFSR_WRITE of the restart sweep, in cycles after its start's CHAN_START
+  localparam int SWEEP_REACH = 45;
+
+  // An LFSR_WRITE of another generation lands SWEEP_REACH cycles after the CHAN_START, and the right
+  // word 400 cycles later. A request of the start that is read after the wrong word has landed is
+  // dropped and counted, so CODE_DROPPED must not move. A memory code's word holds no position, so
+  // the channel runs on unharmed.
+  task automatic request_read_probe(int band);
+    setup_t s;
+    int generation;
+    bit [63:0] word;
+    bit [63:0] dropped_before;
+    bit [63:0] dropped_after;
+    channel_run run;
+    bit chips [];
+
+    s = partition_setup_at(PROBE_PROFILE, PROBE_ROW, 5, partition_random(), RATE_0_20, 600);
+    generation = (generation_counter[band][PROBE_CHANNEL] + 1) & 3;
+    generation_counter[band][PROBE_CHANNEL] = generation;
+    word = lfsr_word_memory(generation, PROBE_PROFILE, PROBE_ROW);
+    sb.server.code_chips(word, s.start_half, 128, chips);
+    run = new(band, PROBE_CHANNEL, generation, PROBE_PROFILE, chan_word0(s.carrier_phase, s.carrier_rate),
+              chan_word1(s.fraction, s.chip, 128), chan_word2(s.code_rate, s.spacing, s.periods), chips);
+    run.lfsr_word = word;
+    sb.queue_start(run);
+
+    top_read(REG_CODE_DROPPED, dropped_before);
+    host_push(header(TYPE_LFSR_WRITE, 1, 0, 0, 0, 46'(band * 64 + PROBE_CHANNEL)));
+    host_push(word);
+    host_push(header(TYPE_CHAN_START, 3, band, PROBE_CHANNEL, generation), 0, ENTRY_START, band, PROBE_CHANNEL);
+    host_push(run.words[0]);
+    host_push(run.words[1]);
+    host_push(run.words[2]);
+    host_push(header(TYPE_LFSR_WRITE, 1, 0, 0, 0, 46'(band * 64 + PROBE_CHANNEL)), SWEEP_REACH - 4, ENTRY_LFSR,
+              band, PROBE_CHANNEL);
+    host_push(lfsr_word_generation(word, generation ^ 2));
+    host_push(header(TYPE_LFSR_WRITE, 1, 0, 0, 0, 46'(band * 64 + PROBE_CHANNEL)), 400);
+    host_push(word);
+    host_idle();
+    top_read(REG_CODE_DROPPED, dropped_after);
+    $display("bench: band %0d wrong LFSR word taken %0d cycles after CHAN_START, %0d requests dropped", band,
+             lfsr_after_start[band][PROBE_CHANNEL], dropped_after - dropped_before);
+    if (lfsr_after_start[band][PROBE_CHANNEL] < SWEEP_REACH)
+      sb.error($sformatf("band %0d: the wrong LFSR word was taken %0d cycles after CHAN_START, before %0d", band,
+                         lfsr_after_start[band][PROBE_CHANNEL], SWEEP_REACH));
+    if (dropped_after != dropped_before)
+      sb.error($sformatf("band %0d: a start's refill request was read more than %0d cycles after its CHAN_START",
+                         band, lfsr_after_start[band][PROBE_CHANNEL]));
+  endtask
+
   task automatic test_refills();
     int window_start [4];
     int window_end [4];
@@ -53,6 +108,11 @@
     bring_up();
     top_write(REG_EPOCH_PERIOD, 10230);
     write_refill_profiles();
+    write_profile(PROBE_PROFILE, memory_profile(128));
+    partition_code = new[128];
+    foreach (partition_code[k])
+      partition_code[k] = partition_random() >> 31;
+    write_code(partition_code, PROBE_ROW);
     realistic_bands();
     settle();
     start_streams();
@@ -125,4 +185,9 @@
     $display("FIGURE sustained_channels %0d", sustained);
     if (sustained != 4 * channels)
       sb.error($sformatf("%0d of %0d channels sustained", sustained, 4 * channels));
+
+    // The probes come last, with the streams stopped and the server idle, because the burst's
+    // outcome depends on its phase to the batches and must not move.
+    for (int b = 0; b < 4; b++)
+      request_read_probe(b);
   endtask
