@@ -775,3 +775,20 @@ test-bb_band-eco-scan-shift: $(ECO_BAND)/final.v $(ECO_SCAN_LOG) build/bb_band/l
 	grep -E "^ +$$chain .* FAIL " $(ECO_TEST_DIR)/scan_shift/report.txt; \
 	test $$(grep -cE '^ +[0-9]+ .* PASS pass,' $(ECO_TEST_DIR)/scan_shift/report.txt) -eq 7; \
 	echo "the scan shift check failed chain $$chain alone, as it must"
+
+# sign-off of the eco revision
+# After the base, the ECO partition and the frozen top around it are judged
+# with their own configurations, and the ECO's own checks and the hand-off
+# views of both revisions follow.
+.PHONY: signoff-eco signoff-bb_band-eco signoff-isfahan_bb-eco
+signoff-bb_band-eco: signoff-isfahan_bb eco-sources $(ECO_BAND)/11_final.odb $(ECO_BAND)/final.gds
+	$(SIGNOFF) run signoff/bb_band_eco.toml $(SIGNOFF_ARGS)
+
+signoff-isfahan_bb-eco: signoff-bb_band-eco $(ECO_TOP)/final.gds $(ECO_BAND)/bb_band.lef $(ECO_BAND_VIEWS)
+	$(SIGNOFF) run signoff/isfahan_bb_eco.toml $(SIGNOFF_ARGS)
+
+signoff-eco: signoff-isfahan_bb-eco
+	$(MAKE) --no-print-directory -k bb_band-eco-equiv bb_band-eco-scan-shift bb_band-eco-reset-x \
+	  test-bb_band-eco test-bb_band-eco-scan-shift test-eco-sources test-eco-bench handoff
+
+signoff: signoff-eco
