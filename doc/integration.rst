@@ -321,10 +321,13 @@ the same in both revisions, while its GDS, abstract and timing model in
 Each corner's SPEF, and the top's timing model at that corner, is written in
 a layout session of its own with only that corner's Liberty loaded. The kit
 has one set of extraction rules, so the three SPEF files describe the same
-wires and differ only in rounding. The flow's extraction reads about 7% more
-wire capacitance than that of sign-off (92.0 against 86.1 pF on the top's
-signal nets), and slack read with the hand-off files is a little lower than
-that of sign-off (setup at SS 73.4 against 85.5 ps at the top).
+wires. The top's SPEF is the one that its final stage extracts with
+OpenROAD's extractor and the cut resistances of sign-off, and it equals
+sign-off's but for its date (run record 016). The partition's SPEF comes
+from the router's own extraction, which read 7% more wire capacitance than
+sign-off's extractor on the top's layout of run record 008 (92.0 against
+86.1 pF). The partition's files were not compared with sign-off's in this
+way, and its slack read with them can be a little lower than sign-off's.
 
 The SDC files are written over the SS parasitics. The port budgets count from
 the mean clock arrival at the block's registers, and they stand in the files

@@ -11,9 +11,15 @@ load_built_stage [file rootname [file tail $database]]
 
 # parasitics
 # a corner session extracts them, and a mode session reads the SS ones back
+# A level that extracts its routed layout as sign-off does hands off that
+# extraction, which its final stage wrote beside the database.
 if {$::env(HANDOFF_VIEW) eq "corner"} {
-  extract_parasitics -ext_model_file $rcx_rules
-  write_spef $out/$view.spef
+  if {[info exists signoff_extraction] && $signoff_extraction} {
+    file copy -force [file rootname $database].spef $out/$view.spef
+  } else {
+    extract_parasitics -ext_model_file $rcx_rules
+    write_spef $out/$view.spef
+  }
 }
 read_spef $out/$view.spef
 read_constraints_again
