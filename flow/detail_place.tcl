@@ -36,6 +36,13 @@ detailed_placement
 estimate_parasitics -placement
 repair_timing -setup
 repair_design
+
+# ports that lost their buffer
+# buffer_ports takes a buffer that timing-driven global placement put at a
+# port for the port's own, and setup repair may then take that buffer out,
+# which left host_in_valid on a gate. Inputs buffered already are skipped,
+# and outputs keep the buffers of the first repair.
+buffer_ports -inputs
 global_connect
 detailed_placement
 optimize_mirroring
