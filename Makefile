@@ -443,7 +443,9 @@ test-flat-timing: tests/cases/flat_late_partition.sdc scripts/flat_timing.tcl
 	@mkdir -p build/flat
 	@if $(call flat_run,FF,tests/cases/flat_late_partition.sdc,build/flat/flat_late_partition); then \
 	  echo "flat timing passed a late partition clock"; exit 1; fi
-	@grep "^FAIL" build/flat/flat_late_partition.log
+	@grep -E "^FAIL (flat hold slack|port registers within)" build/flat/flat_late_partition.log
+	@if grep -E "^FAIL .*(cannot be read|no timing path|no path crosses)" build/flat/flat_late_partition.log; then \
+	  echo "flat timing failed for a missing input, not for the late clock"; exit 1; fi
 	@echo "flat timing failed the late partition clock, as it must"
 
 # eco revision
