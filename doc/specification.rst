@@ -942,8 +942,8 @@ Every register is an SDFH scan flop, which gives only ``QN``, and a register
 that holds its value needs a multiplexer in front, so a stored bit costs about
 two cells beside the flop. The flat top netlist has 4,207 inverters and 3,727
 AO32 and OA332 gates, which with the registers make 76% of its cells. The
-routed top carries 31,423 cells, and its growth in layout is kept with the
-runs.
+routed top carries 29,372 cells (run record 017), and its growth in layout
+is kept with the runs.
 
 Partition outline
 ~~~~~~~~~~~~~~~~~

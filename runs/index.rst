@@ -212,6 +212,36 @@ the die. Commit is the one whose files reproduce the run; runs marked
      - 131,478
      - da4aded
 
+   * - :doc:`017-signoff`, clean checkout, whole run
+     - bb_band
+     - GDS, SIGNOFF PASS
+     - +36.9
+     - 0
+     - +7.2
+     - 0
+     - 0
+     - 13,920
+     - 351624e
+   * - :doc:`017-signoff`, clean checkout, whole run
+     - isfahan_bb
+     - GDS, SIGNOFF FAIL (ir, electrical)
+     - +78.8
+     - 0
+     - +4.8
+     - 0
+     - 0
+     - 131,478
+     - 351624e
+   * - :doc:`017-signoff`, inputs buffered again after repair
+     - isfahan_bb
+     - GDS (flow); sign-off ``electrical`` passed
+     - +77.2 (flow)
+     - 0
+     - +4.8 (FF, flow)
+     - 0
+     - 0
+     - 131,478
+     - c444bd2
    * - :doc:`015-eco-layout`, the ECO on the routed partition
      - bb_band (eco)
      - GDS

@@ -15,7 +15,7 @@ bb_band-base,excepted_endpoints,0
 bb_band-base,exceptions,2
 bb_band-base,hold_slack_ns,0.007249
 bb_band-base,period_ns,0.9775
-bb_band-base,power_mw,28.2717
+bb_band-base,power_mw,28.4614
 bb_band-base,setup_slack_ns,0.036903
 bb_band-base,synth_cells,26716
 bb_band-base,timed_endpoints,36718
@@ -29,17 +29,17 @@ isfahan_bb-base,bench_code_served_after_burst,399
 isfahan_bb-base,bench_code_served_before_burst,234
 isfahan_bb-base,bench_lanes,3
 isfahan_bb-base,bench_sustained_channels,192
-isfahan_bb-base,cell_area_um2,5220.66
+isfahan_bb-base,cell_area_um2,4943.29
 isfahan_bb-base,channels_per_lane,16
 isfahan_bb-base,core_area_um2,131252
 isfahan_bb-base,die_area_um2,131478
 isfahan_bb-base,excepted_endpoints,552
 isfahan_bb-base,exceptions,16
-isfahan_bb-base,hold_slack_ns,0.009739
+isfahan_bb-base,hold_slack_ns,0.004776
 isfahan_bb-base,max_delays_ns,0.9775
 isfahan_bb-base,period_ns,0.9775
-isfahan_bb-base,power_mw,33.0663
-isfahan_bb-base,setup_slack_ns,0.085455
+isfahan_bb-base,power_mw,146.908
+isfahan_bb-base,setup_slack_ns,0.078789
 isfahan_bb-base,synth_cells,20488
 isfahan_bb-base,timed_endpoints,33310
-isfahan_bb-base,wire_length_um,527630
+isfahan_bb-base,wire_length_um,361381

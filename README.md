@@ -11,7 +11,7 @@ partitions, the sample FIFOs from the ADC clock, the code server that feeds
 every channel its spreading code, the host link with its configuration
 decoder and dump merger, and the 1 ms time base.
 
-![Routed top level](runs/img/isfahan_bb_route.png)
+![Routed top level](runs/img/isfahan_bb_route_017.png)
 
 The RTL of both levels is frozen at commit `1dd937d`; the partition's die is
 143.15 x 97.20 um and the top's 512.78 x 256.40 um (see the specification,
@@ -23,48 +23,61 @@ Targets and results
 
 Setup at SS 0.63 V 100 C and hold at FF, with 5% derates and the SDC's
 uncertainty. Routed figures are from the sign-off command's whole runs of
-run record 008 unless marked "flow", with extracted wires. Each names its
-run record in `runs/` and the commit that reproduces it.
+run record 017, made by `make signoff` on a clean checkout of commit
+`351624e`, unless marked "flow". Each names its run record in `runs/` and
+the commit that reproduces it.
 
 | Target | Limit | bb_band | isfahan_bb | Run, commit |
 |---|---|---|---|---|
 | Placed WNS within 5% of the period | no worse than -49 ps | 0 (+59.2 ps) | 0 (+103.0 ps) | 002, 003; 213aa61 |
-| Routed setup, `clk_core` 977.5 ps | slack >= 0 | +36.9 ps | +85.5 ps | 008; d57e109, f7a02bf |
-| Routed hold, every corner | >= 0 beyond 8 ps | +7.2 ps | +9.7 ps | 008; d57e109, f7a02bf |
-| Router violations, overflow | 0, 0 | 0, 0 | 0 after detailed routing (55 tracks at global route) | 007; d57e109 |
-| Static IR drop | 1% / 2% | 0.95% | 3.50% (VDD), over the limit | 008; d57e109, f7a02bf |
-| Cells (estimate, ceiling) | 24,000 / 13,000 (48,000 / 26,000) | 26,716 synthesized, 32,486 routed | 20,498 synthesized, 31,423 routed (over 26,000) | 007; d57e109 |
+| Routed setup, `clk_core` 977.5 ps | slack >= 0 | +36.9 ps | +78.8 ps | 017; 351624e |
+| Routed hold, every corner | >= 0 beyond 8 ps | +7.2 ps | +4.8 ps | 017; 351624e |
+| Router violations, global-route overflow | 0, 0 | 0, 0 | 0, 0 | 012, 017; 351624e |
+| Static IR drop | 1% / 2% | 0.95% | 2.53% (VDD) at a partition's pins, over the limit | 017; 351624e |
+| DRC beyond a stock block's, LVS | none, clean | none, clean | none, clean (DRC on 271 of 1,352 windows, the pin edges in full) | 011, 017; 351624e |
+| Port buffers (sign-off) | every port | pass | `host_in_valid` unbuffered; fixed, whole run to repeat | 017; c444bd2 |
+| Cells (estimate, ceiling) | 24,000 / 13,000 (48,000 / 26,000) | 26,716 synthesized, 32,486 routed | 20,488 synthesized, 29,372 routed (over 26,000) | 013, 017; 351624e |
 | `LANES` | 3 to 6, nearest 24,000 cells | 3 | 3 | 001; 0b88d61 |
 | Partition utilization, aspect | 52%, 1.5:1 | 52.9% placed, 1.47:1 | | 007; d57e109 |
 | Top aspect | 2:1 | | 2.00:1 (512.8 x 256.4 um) | 003; 213aa61 |
 | Channels between partitions | at most 12 um | | 11.8 um | 007; d57e109 |
-| SLVT share (own check) | at most 35% | 5.2% routed | 3.0% routed | 007; d57e109 |
-| Coverage, lines and branches | 90% | 99.8%, 98.1% | 99.6%, 98.3% | 008; d57e109, f7a02bf |
-| Mutants caught (all, control) | 85%, 70% | 90%, 75% | 100%, 95% | 008; d57e109, f7a02bf |
-| Sustained channels per lane | at least 16 | | 192 / (4 x 3) = 16 | 008; d57e109 |
-| Testbench runs, time together | at most 12, under 40 s | | 10 runs, about 62 s (saturation alone 37 s) | 008; 9303334 |
-| Flat timing at SS and FF (own check) | slack >= 0 | +36.9 ps setup, +7.2 ps hold (both inside a partition) | | 008; f7a02bf |
+| SLVT share (own check) | at most 35% | 5.2% routed | 3.0% routed | 017; c444bd2 |
+| Coverage, lines and branches | 90% | 99.8%, 98.3% | 99.6%, 98.5% | 017; 351624e |
+| Mutants caught (all, control) | 85%, 70% | 90%, 75% | 100%, 95% | 017; 351624e |
+| Sustained channels per lane | at least 16 | | 192 / (4 x 3) = 16 | 017; 351624e |
+| Testbench runs, time together | at most 12, under 40 s | | 10 runs, 42 s in the partition's run and 59 s in the top's (saturation alone about 30 s) | 009, 017; 351624e |
+| Flat timing at SS and FF (own check) | slack >= 0 | +36.9 ps setup at SS, +4.8 ps hold at FF, between registers | | 017; 351624e |
+| Eco revision: cells added, moved | at most 150, 400 | 29, 0 | frozen | 015; 4338b50 |
 
 What is closed and what is open
 -------------------------------
 
-Both levels are built from the frozen RTL to routed databases and GDS, and
-each has a whole sign-off report (run record 008). Nothing is signed off.
-The partition passes 27 of its 28 judged groups, the top 25 of 29; flat
-timing across the hierarchy passes at SS and FF, and so does every own check
-on both levels. Open, each with its figure in `signoff/pending`:
+Nothing is signed off yet. In the last `make signoff` from a clean checkout
+(run record 017) the partition gave SIGNOFF PASS, and the top passed 26
+groups and failed two, each listed with its figure in `signoff/pending`:
 
-- the partition's gate-level runs, which failed on a bench fault that was
-  fixed after its whole run (a gatesim-only run then passed), and with it the
-  top's `levels` check,
-- the top's GDS of that run, which held the mirrored partitions one block
-  height too low; the merge is fixed, LVS on the new GDS passes, and DRC on
-  it leaves 8 V4 spacing markers at the north partitions' pin edge,
-- static IR drop at the top, 3.50% on VDD against 2%, at the SRAMs on the
-  die's west and east edges,
-- global-route overflow north of the PLL keep-out (55 tracks), which
-  detailed routing clears, the top's own cells (31,423 routed against the
-  26,000 of twice the estimate), and the bench's 62 s against 40 s.
+- static IR drop at the top, 2.53% on VDD and 2.43% on VSS at the
+  partitions' supply pins, against 2%. The grid of run record 010 had been
+  judged with the partitions drawing no current; with their 28.5 mW each
+  the path from the bumps to their M6 pins is too weak, most on the east
+  side,
+- the port buffer check on `host_in_valid`, whose buffer setup repair had
+  removed. Placement now buffers inputs again after the repair (commit
+  `c444bd2`); the whole run is to be repeated on that layout.
+
+Closed since run record 008: the partition's gate-level runs, the top's DRC
+(the partition's cuts along its pin edge are in its abstract), its LVS and
+`levels`, the global-route overflow at the top (0 before detailed routing),
+and the correlation of the top's hold with sign-off (the flow extracts the
+top as sign-off does, with a margin of 4 ps). The top's own cells remain over
+twice their estimate, which the specification explains, and the testbench's
+runs take longer than 40 s, the saturation run alone about 30 s.
+
+The `eco` revision (Revisions in the specification) is built as patches in
+`eco/` and a scripted ECO on the routed partition (run records 014 and 015).
+Its partition's whole run and the top's run with the ECO partition are
+ECO_STATUS. `make signoff` now runs them after the base, and `make handoff`
+writes the hand-off views of both revisions.
 
 The project's own checks cover what the sign-off command leaves out: the
 floorplan checks (utilization, keep-out empty on every layer, channels, pin
@@ -100,14 +113,18 @@ partition and the top's synthesized netlist. CI runs it through `.ci/run`.
 `make signoff` is the sign-off of a clean checkout. It builds both levels to
 GDS, runs the sign-off command on the partition and then on the top, and
 runs the project's own checks of what the command does not measure, each
-with its bad input.
+with its bad input. It then makes the ECO on the routed partition, judges
+the `eco` revision's partition and top with their own configurations, runs
+the ECO's own checks and writes the hand-off views of both revisions.
 
 | Command | What it does |
 |---|---|
 | `make bb_band`, `make isfahan_bb` | one level from synthesis to placed timing and a picture; each stage is redone only when its inputs change |
 | `make bb_band-final`, `make isfahan_bb-final` | on through the clock tree, hold repair, routing and GDS |
 | `make bb_band-abstract` | the partition's LEF and its timing views, one corner a session |
-| `make signoff` | both levels to GDS, both sign-off runs, and every own check |
+| `make signoff` | both levels to GDS, both sign-off runs and every own check, then the same for the `eco` revision and the hand-off views |
+| `make bb_band-eco`, `make isfahan_bb-eco` | the ECO on the routed partition, its views and GDS, and the frozen top around it |
+| `make handoff` | GDS, LEF, Liberty per corner, netlists, SPEF per corner and SDC per mode of both levels and revisions, and the ECO's delta report |
 | `make bb_band-check`, `make isfahan_bb-check` | floorplan and scan targets of the placed level |
 | `make floorplan-checks` | the partition's floorplan targets, and the top's on its routed layout (keep-out empty on every layer, channels, pin sides and order) |
 | `make check-cells-LEVEL` | SLVT share and utilization of a routed level |
@@ -128,7 +145,8 @@ Layout of the repository
 | `model/`, `tb/` | reference model and top-level testbench |
 | `constraints/` | SDC per level and mode |
 | `flow/` | layout scripts per stage and per level |
-| `signoff/` | sign-off configurations, locked limits and open items |
+| `signoff/` | sign-off configurations of both revisions, locked limits and open items |
+| `eco/` | the `eco` revision's patches to the RTL, the reference model and the testbench |
 | `runs/` | run table and records with pictures |
 | `tools/` | tool settings, synthesis script and tool notes |
 | `scripts/`, `tests/cases/` | own checks and their bad inputs |
