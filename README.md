@@ -75,8 +75,8 @@ runs take longer than 40 s, the saturation run alone about 30 s.
 
 The `eco` revision (Revisions in the specification) is built as patches in
 `eco/` and a scripted ECO on the routed partition (run records 014 and 015).
-Its partition's whole run and the top's run with the ECO partition are
-ECO_STATUS. `make signoff` now runs them after the base, and `make handoff`
+Neither its partition nor the top with the ECO partition has had a whole
+sign-off run of its own yet. `make signoff` now runs them after the base, and `make handoff`
 writes the hand-off views of both revisions.
 
 The project's own checks cover what the sign-off command leaves out: the
