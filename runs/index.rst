@@ -258,5 +258,6 @@ RTL, and the faults it found), :doc:`006-mutants` (mutant runs at both
 levels), :doc:`009-bench` (the testbench's run time and the checks of review
 cases R13 and R14), :doc:`013-sizes` (cells by unit and the top's growth in
 layout), :doc:`014-eco-function` (the eco revision's patches and
-testbench) and :doc:`011-drc` (the top's via spacing at the partitions' pin
-edges).
+testbench), :doc:`011-drc` (the top's via spacing at the partitions' pin
+edges) and :doc:`018-eco-signoff` (the eco partition's whole run, SIGNOFF
+PASS).

@@ -20,6 +20,27 @@ bb_band-base,setup_slack_ns,0.036903
 bb_band-base,synth_cells,26716
 bb_band-base,timed_endpoints,36718
 bb_band-base,wire_length_um,196953
+bb_band-eco,bench_aligned_dumps,384
+bb_band-eco,bench_code_dropped,131
+bb_band-eco,bench_code_dropped_after_burst,131
+bb_band-eco,bench_code_dropped_before_burst,51
+bb_band-eco,bench_code_served,2119
+bb_band-eco,bench_code_served_after_burst,399
+bb_band-eco,bench_code_served_before_burst,234
+bb_band-eco,bench_lanes,3
+bb_band-eco,bench_sustained_channels,192
+bb_band-eco,cell_area_um2,5121.82
+bb_band-eco,core_area_um2,13405.2
+bb_band-eco,die_area_um2,13919.8
+bb_band-eco,excepted_endpoints,0
+bb_band-eco,exceptions,2
+bb_band-eco,hold_slack_ns,0.007249
+bb_band-eco,period_ns,0.9775
+bb_band-eco,power_mw,28.467
+bb_band-eco,setup_slack_ns,0.0369
+bb_band-eco,synth_cells,26752
+bb_band-eco,timed_endpoints,36738
+bb_band-eco,wire_length_um,197154
 isfahan_bb-base,bench_aligned_dumps,384
 isfahan_bb-base,bench_code_dropped,131
 isfahan_bb-base,bench_code_dropped_after_burst,131

@@ -47,7 +47,7 @@ the commit that reproduces it.
 | Sustained channels per lane | at least 16 | | 192 / (4 x 3) = 16 | 017; 351624e |
 | Testbench runs, time together | at most 12, under 40 s | | 10 runs, 42 s in the partition's run and 59 s in the top's (saturation alone about 30 s) | 009, 017; 351624e |
 | Flat timing at SS and FF (own check) | slack >= 0 | +36.9 ps setup at SS, +4.8 ps hold at FF, between registers | | 017; 351624e |
-| Eco revision: cells added, moved | at most 150, 400 | 29, 0 | frozen | 015; 4338b50 |
+| Eco revision: cells added, moved | at most 150, 400 | 29, 0 (SIGNOFF PASS) | frozen | 015, 018; 808d669 |
 
 What is closed and what is open
 -------------------------------
@@ -75,8 +75,9 @@ runs take longer than 40 s, the saturation run alone about 30 s.
 
 The `eco` revision (Revisions in the specification) is built as patches in
 `eco/` and a scripted ECO on the routed partition (run records 014 and 015).
-Neither its partition nor the top with the ECO partition has had a whole
-sign-off run of its own yet. `make signoff` now runs them after the base, and `make handoff`
+Its partition's whole run gives SIGNOFF PASS, with 29 cells added and none
+moved (run record 018). The top with the ECO partition has had no whole run
+yet, and it shares the base top's two open items. `make signoff` now runs them after the base, and `make handoff`
 writes the hand-off views of both revisions.
 
 The project's own checks cover what the sign-off command leaves out: the
