@@ -77,8 +77,9 @@ The `eco` revision (Revisions in the specification) is built as patches in
 `eco/` and a scripted ECO on the routed partition (run records 014 and 015).
 Its partition's whole run gives SIGNOFF PASS, with 29 cells added and none
 moved (run record 018). The top with the ECO partition has had no whole run
-yet, and it shares the base top's two open items. `make signoff` now runs them after the base, and `make handoff`
-writes the hand-off views of both revisions.
+yet, and it shares the base top's two open items. `make signoff` now runs
+both after the base, and `make handoff` writes the hand-off views of both
+revisions. Release 1.0 waits for the sign-off of both revisions.
 
 The project's own checks cover what the sign-off command leaves out: the
 floorplan checks (utilization, keep-out empty on every layer, channels, pin
