@@ -88,7 +88,11 @@ no passing partition report, so the four partitions drew no current
 (33 mW in all). With the partition's run in place they draw 28.5 mW each,
 and the drop at the partitions' supply pins is 17.7 mV on the east
 partitions and 13.9 mV on the west ones, while the top's own cells see at
-most 8.5 mV. The path from the bumps to the partitions' M6 pins is to be
+most 8.5 mV. The analysis's current file (``ir/VDD.current.csv``) shows the
+east south partition's 40.9 mA entering through the M6-M7 vias over it, up
+to 2.7 mA at a single via, and its M6 pin straps carrying up to 2.9 mA a
+segment, so the current crowds onto a few of the M7 straps that cross its
+pins. The path from the bumps to the partitions' M6 pins is to be
 strengthened, and judged with the partition's report present.
 
 Before and after, top:
