@@ -75,6 +75,7 @@
    "+test=reset_adc",
    "+test=backpressure",
    "+test=whitening",
+   "+test=small_signal",
    "+test=swap",
    "+test=codes",
    "+test=saturation",

@@ -4,7 +4,7 @@ set -euo pipefail
 cd "$(dirname "$0")/.."
 
 build=${BENCH_BUILD:-build/bench}
-runs=(workload reset_core reset_adc backpressure whitening swap codes registers saturation refills)
+runs=(workload reset_core reset_adc backpressure whitening small_signal swap codes registers saturation refills)
 if [ $# -gt 0 ]; then
   runs=("$@")
 fi

@@ -1768,6 +1768,29 @@ module isfahan_bb_tb;
     final_checks();
   endtask
 
+  // whitening of small signals with the requantizer shift at 0 and 1, so that
+  // one LSB of the whitened error reaches the 4-bit samples and the dumps
+  task automatic test_small_signal();
+    bring_up();
+    write_short_profiles();
+    write_short_memory_codes();
+    signal_shape[0] = make_signal(4, 100, 3277, 0, 0, 0);
+    signal_shape[1] = make_signal(8, 300, 20000, 0, 0, 0);
+    signal_shape[2] = make_signal(4, 100, 7000, 0, 0, 0);
+    signal_shape[3] = make_signal(8, 300, 40000, 0, 0, 0);
+    set_band_config(0, make_config(13'h1FFF, 0, 16 + 4, 0));
+    set_band_config(1, make_config(13'h1FFF, 0, 16 + 7, 1));
+    set_band_config(2, make_config(13'h1FFF, 0, 16 + 2, 0));
+    set_band_config(3, make_config(13'h1FFF, 0, 16 + 11, 1));
+    settle();
+    start_streams();
+    run_samples(40);
+    start_all_short(channels / 2);
+    host_idle();
+    run_samples(800);
+    final_checks();
+  endtask
+
   // restarts steered across every cycle of the swap windows, and reprogramming with refills queued
   task automatic test_swap();
     longint phase [4][64];
@@ -2284,6 +2307,7 @@ module isfahan_bb_tb;
       "reset_adc": test_reset_adc();
       "backpressure": test_backpressure();
       "whitening": test_whitening();
+      "small_signal": test_small_signal();
       "swap": test_swap();
       "codes": test_codes();
       "saturation": test_saturation();
