@@ -272,6 +272,36 @@ the die. Commit is the one whose files reproduce the run; runs marked
      - 0
      - 131,478
      - ecf622f
+   * - :doc:`020-signoff`, clean checkout, whole run
+     - bb_band
+     - GDS, SIGNOFF PASS
+     - +36.9
+     - 0
+     - +7.2
+     - 0
+     - 0
+     - 13,920
+     - a998407
+   * - :doc:`020-signoff`, clean checkout, whole run
+     - isfahan_bb
+     - GDS, SIGNOFF PASS
+     - +47.7
+     - 0
+     - +4.7
+     - 0
+     - 0
+     - 131,478
+     - a998407
+   * - :doc:`020-signoff`, clean checkout, whole run
+     - bb_band (eco)
+     - GDS, SIGNOFF PASS; 29 cells added, 0 moved
+     - +36.9
+     - 0
+     - +7.2
+     - 0
+     - 0
+     - 13,920
+     - a998407
 
 Records without layout figures: :doc:`004-bench` (the testbench against the
 RTL, and the faults it found), :doc:`006-mutants` (mutant runs at both

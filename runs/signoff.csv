@@ -50,20 +50,20 @@ isfahan_bb-base,bench_code_served_after_burst,399
 isfahan_bb-base,bench_code_served_before_burst,234
 isfahan_bb-base,bench_lanes,3
 isfahan_bb-base,bench_sustained_channels,192
-isfahan_bb-base,cell_area_um2,4943.29
+isfahan_bb-base,cell_area_um2,5063.43
 isfahan_bb-base,channels_per_lane,16
 isfahan_bb-base,core_area_um2,131252
 isfahan_bb-base,die_area_um2,131478
 isfahan_bb-base,excepted_endpoints,552
 isfahan_bb-base,exceptions,16
-isfahan_bb-base,hold_slack_ns,0.004776
+isfahan_bb-base,hold_slack_ns,0.004744
 isfahan_bb-base,max_delays_ns,0.9775
 isfahan_bb-base,period_ns,0.9775
-isfahan_bb-base,power_mw,146.908
-isfahan_bb-base,setup_slack_ns,0.078789
+isfahan_bb-base,power_mw,146.864
+isfahan_bb-base,setup_slack_ns,0.04767
 isfahan_bb-base,synth_cells,20488
 isfahan_bb-base,timed_endpoints,33310
-isfahan_bb-base,wire_length_um,361381
+isfahan_bb-base,wire_length_um,361970
 isfahan_bb-eco,bench_aligned_dumps,384
 isfahan_bb-eco,bench_code_dropped,131
 isfahan_bb-eco,bench_code_dropped_after_burst,131

@@ -22,70 +22,79 @@ Targets and results
 -------------------
 
 Setup at SS 0.63 V 100 C and hold at FF, with 5% derates and the SDC's
-uncertainty. Routed figures are from the sign-off command's whole runs,
-unless marked "flow": the partition's from run record 017 (`make signoff` on
-a clean checkout of commit `351624e`), the top's from run record 019 (files
-of commit `ecf622f`, after the supply grid was rebuilt). Each names its run
-record in `runs/` and the commit that reproduces it.
+uncertainty. Routed figures are from the sign-off command's whole runs in
+run record 020, made by one `make signoff` on a clean checkout of commit
+`a998407`, unless marked "flow". Each names its run record in `runs/` and
+the commit that reproduces it.
 
 | Target | Limit | bb_band | isfahan_bb | Run, commit |
 |---|---|---|---|---|
 | Placed WNS within 5% of the period | no worse than -49 ps | 0 (+59.2 ps) | 0 (+103.0 ps) | 002, 003; 213aa61 |
-| Routed setup, `clk_core` 977.5 ps | slack >= 0 | +36.9 ps | +47.7 ps | 017, 019; 351624e, ecf622f |
-| Routed hold, every corner | >= 0 beyond 8 ps | +7.2 ps | +4.7 ps | 017, 019; 351624e, ecf622f |
-| Router violations, global-route overflow | 0, 0 | 0, 0 | 0, 0 | 017, 019; 351624e, ecf622f |
-| Static IR drop | 1% / 2% | 0.95% | 0.84% (VDD), 0.80% (VSS), at the partitions' middle lines (`--only power,ir,levels` after the base top's whole run; the eco top's whole run reads the same) | 017, 019; 351624e, 13c5a40 |
-| DRC beyond a stock block's, LVS | none, clean | none, clean | none, clean (DRC on 271 of 1,352 windows, the pin edges in full) | 011, 017, 019; 351624e, ecf622f |
-| Port buffers (sign-off) | every port | pass | pass | 017, 019; 351624e, ecf622f |
-| Cells (estimate, ceiling) | 24,000 / 13,000 (48,000 / 26,000) | 26,716 synthesized, 32,486 routed | 20,488 synthesized, 30,792 routed (over 26,000) | 013, 017, 019; 351624e, ecf622f |
+| Routed setup, `clk_core` 977.5 ps | slack >= 0 | +36.9 ps | +47.7 ps | 020; a998407 |
+| Routed hold, every corner | >= 0 beyond 8 ps | +7.2 ps | +4.7 ps | 020; a998407 |
+| Router violations, global-route overflow | 0, 0 | 0, 0 | 0, 0 | 020; a998407 |
+| Static IR drop | 1% / 2% | 0.95% (VDD), 0.82% (VSS) | 0.84% (VDD), 0.80% (VSS), at the partitions' middle lines, with each partition's 28.5 mW | 020; a998407 |
+| DRC beyond a stock block's, LVS | none, clean | none, clean (DRC on 36 of 150 windows) | none, clean (DRC on 271 of 1,352 windows; the pin edges in full in 011) | 011, 020; a998407 |
+| Port buffers (sign-off) | every port | pass | pass | 020; a998407 |
+| Cells (estimate, ceiling) | 24,000 / 13,000 (48,000 / 26,000) | 26,716 synthesized, 32,486 routed | 20,488 synthesized, 30,792 routed (over 26,000) | 013, 020; a998407 |
 | `LANES` | 3 to 6, nearest 24,000 cells | 3 | 3 | 001; 0b88d61 |
 | Partition utilization, aspect | 52%, 1.5:1 | 52.9% placed, 1.47:1 | | 007; d57e109 |
 | Top aspect | 2:1 | | 2.00:1 (512.8 x 256.4 um) | 003; 213aa61 |
 | Channels between partitions | at most 12 um | | 11.8 um | 007; d57e109 |
-| SLVT share (own check) | at most 35% | 5.2% routed | 1.4% routed | 017, 019; c444bd2, ecf622f |
-| Coverage, lines and branches | 90% | 99.8%, 98.3% | 99.6%, 98.5% | 017; 351624e |
-| Mutants caught (all, control) | 85%, 70% | 90%, 75% | 100%, 95% | 017; 351624e |
-| Sustained channels per lane | at least 16 | | 192 / (4 x 3) = 16 | 017; 351624e |
-| Testbench runs, time together | at most 12, under 40 s | | 10 runs, 42 s in the partition's run and 59 s in the top's (saturation alone about 30 s) | 009, 017; 351624e |
-| Flat timing at SS and FF (own check) | slack >= 0 | +36.9 ps setup at SS, +4.8 ps hold at FF, between registers | | 017; 351624e |
-| Eco revision: cells added, moved | at most 150, 400 | 29, 0 (SIGNOFF PASS) | frozen, 0 added (SIGNOFF PASS) | 015, 018, 019; 808d669, ecf622f |
+| SLVT share (own check) | at most 35% | 5.2% routed | 1.4% routed | 020; a998407 |
+| Coverage, lines and branches | 90% | 99.8%, 98.3% | 99.6%, 98.5% | 020; a998407 |
+| Mutants caught (all, control) | 85%, 70% | 90%, 75% | 100%, 95% | 020; a998407 |
+| Sustained channels per lane | at least 16 | | 192 / (4 x 3) = 16 | 020; a998407 |
+| Testbench runs, time together | at most 12, under 40 s | | 10 runs, 49 s in the partition's run and 58 s in the top's, over 40 s (saturation alone about 30 s); 11 runs with `small_signal`, added after run 020: 43 s in the partition's bench group | 009, 020; a998407, then the commit that adds `small_signal` |
+| Flat timing at SS and FF (own check) | slack >= 0 | +36.9 ps setup at SS, +4.7 ps hold at FF, between registers of both levels timed flat | | 020; a998407 |
+| Eco revision: cells added, moved | at most 150, 400 | 29, 0 (SIGNOFF PASS) | frozen, 0 added (SIGNOFF PASS) | 020, 019; a998407, ecf622f |
 
 What is closed and what is open
 -------------------------------
 
-Nothing is signed off from a clean checkout yet. Where each level stands:
+Both levels of the base revision are signed off: one `make signoff` on a
+clean checkout of commit `a998407` gave SIGNOFF PASS for `bb_band` (27
+groups) and for `isfahan_bb` (28 groups, `levels` and the partitions'
+current included), and every own check passed and failed on its bad input
+(run record 020).
 
-- Partition, base: SIGNOFF PASS in the last `make signoff` from a clean
-  checkout (run record 017).
-- Top, base: the supply grid was rebuilt (run record 019), since the
-  analysis feeds each partition's M6 supply pins at their middle, which the
-  old M7 mesh missed by up to 6 um on the east partitions. The top's whole
-  run on the rebuilt layout passed 28 groups and failed `levels` alone: the
-  partition's passing report had judged a GDS that differed from the
-  rebuilt one only in time stamps, and the same mismatch left the
-  partitions' current out of its IR figures. The GDS is now written without
-  time stamps (commit `13c5a40`); with both GDS files written again, the
-  partition passed its whole run again, and `power`, `ir` (0.84% on VDD,
-  0.80% on VSS) and `levels` passed at the top in a run of those groups
-  alone. The port buffers, DRC and routing pass on the new layout.
-- Partition, eco: SIGNOFF PASS (run record 018), 29 cells added, none moved.
-- Top, eco: SIGNOFF PASS (run record 019), on the same top layout with the
-  ECO partition: its drop, with every partition drawing its 28.5 mW, is
-  0.84% on VDD and 0.80% on VSS against 2%.
+- Partition, eco: SIGNOFF PASS in the same `make signoff` (28 groups):
+  29 cells added, none moved, the clock tree, macros, pins and outline
+  unchanged, equivalence with the patched RTL proved (run record 020).
+- Top, eco: SIGNOFF PASS on the same top layout with the ECO partition in
+  run record 019; the same `make signoff` judges it after the eco
+  partition.
 
-`signoff/pending` is empty. Still to do: one `make signoff` from a clean
-checkout, which runs all four configurations, every own check and the
-hand-off (about five and a half hours), then `signoff run --release` on each
-configuration and the release note of 1.0.
+`signoff/pending` is empty; no check is waived. Still to do: `signoff run
+--release` on each of the four configurations and the release note of 1.0.
+
+What stays open without a pending row, since no limit misses:
+
+- The top's own cells: 20,488 synthesized and 30,792 routed against the
+  requirements' estimate of 13,000 and ceiling of 26,000; the specification
+  explains the growth, and run record 020 reads the 3,767 hold buffers,
+  mostly on scan hops.
+- The testbench's runs take 49 s in the partition's run and 58 s in the
+  top's, against the 40 s asked for; the saturation run alone about 30 s.
+- Power and IR drop rest on typical-only SRAM views and the macros' stated
+  power, and are estimates; so are paths through the SRAMs at SS and FF.
+- The DRC deck samples windows: 36 of the partition's 150, 271 of the top's
+  1,352. The partitions' pin edges were checked in full (run record 011).
+- The partition's draw leaves 3 of 30 mutants and 5 of 20 control mutants
+  uncaught, and the top's draw 1 control mutant; run records 006 and 009
+  say, for each, what it changes and why the testbench does not see it. The
+  eco draw had one more, in the whitening filter's prediction sum, which the
+  run `small_signal` now catches in a scratch copy (run record 020); the
+  mutant groups have not been run again with it.
+- The testbench's runs: 11 in the base revision and 12 in the eco one, the
+  most the sign-off command allows.
 
 Closed since run record 008: the partition's gate-level runs, the top's DRC
 (the partition's cuts along its pin edge are in its abstract), its LVS and
 `levels`, the global-route overflow at the top (0 before detailed routing),
 the correlation of the top's hold with sign-off (the flow extracts the top
 as sign-off does, with a margin of 4 ps), the port buffer on
-`host_in_valid`, and the top's IR drop. The top's own cells remain over
-twice their estimate, which the specification explains, and the testbench's
-runs take longer than 40 s, the saturation run alone about 30 s.
+`host_in_valid`, and the top's IR drop (run record 019).
 
 The `eco` revision (Revisions in the specification) is built as patches in
 `eco/` and a scripted ECO on the routed partition (run records 014 and 015).
