@@ -7,7 +7,8 @@ levels from synthesis to GDS, ran ``signoff run signoff/bb_band.toml
 --record`` and then ``signoff run signoff/isfahan_bb.toml --record``
 (variant ``base``, both modes, every corner), and ran the project's own
 checks, each with its bad input. It then went on to the ``eco`` revision
-(below). The machine carried no other layout or sign-off work while it ran.
+(below). The machine carried no other layout or sign-off work while it ran,
+except where said.
 
 Both levels' layouts came out byte for byte equal to those of the working
 checkout built with the same settings (DEF and GDS compared), which are the
@@ -152,9 +153,55 @@ Top, eco
 --------
 
 ``signoff run signoff/isfahan_bb_eco.toml --record`` on the frozen top with
-the ECO partition was still running when this part of the record was
-written; its verdict, the ECO's own checks and the hand-off follow here
-when they are done.
+the ECO partition's views and GDS. Verdict ``SIGNOFF PASS`` in 122 minutes,
+29 groups passed::
+
+    PASS  frozen       4 of 4 items passed   ports, netlist, clock_tree, logic: 0 changes
+    PASS  goals        6 of 6 items passed   cells_added 0 (at most 0)
+    PASS  slack        36 of 36 items passed
+          setup/func/SS: 0.04767 ns, u_code_server.step_b[0] to u_code_server.step_b[3]
+          hold/func/FF:  0.004744 ns, fifo[2].u_fifo_write.entry[2].word[21] to fifo[2].u_fifo_write.entry[6].word[15]/SI
+    PASS  routing      6 of 6 items passed   0 violations, 0 of 32065 signal nets open
+    PASS  drc          3 of 3 items passed
+    PASS  lvs          7 of 7 items passed   0 of 32067 nets open
+    PASS  power        4 of 4 items passed   146.9 mW
+    PASS  ir           2 of 2 items passed
+          drop/VDD: 0.83957 % (at most 2), 5.88 mV at u_band_e6 (333.828, 79.131)
+          drop/VSS: 0.80157 % (at most 2), 5.61 mV at u_band_l1 (178.74, 79.515)
+    PASS  levels       1 of 1 items passed   build/signoff/bb_band-eco/report.json says PASS
+    PASS  coverage     3 of 3 items passed   lines 99.581 %, branches 98.467 %
+    PASS  mutants      2 of 2 items passed   all 100 % (30 of 30), control 95 % (19 of 20)
+    PASS  bench        15 of 15 items passed   the runs took 55 s in all
+    SIGNOFF PASS isfahan_bb-eco: 29 passed; not applicable: lock, antenna, rebuilt, faults, record
+
+The figures are those of the base top, as the top is frozen, with the drop
+higher by 0.0001 points from the ECO partition's 28.47 mW. Unlike the
+runs above, this one shared the machine for 41 minutes with a run of
+``.ci/run`` on commit ``a063346`` (the bench with ``small_signal``), which
+passed; that slowed the run, and no check of the run timed out.
+
+
+ECO checks and hand-off
+-----------------------
+
+``make signoff`` ended with the ECO's own checks and ``make handoff``, and
+exited 0 at 09:06, 6 hours 7 minutes after it started::
+
+    eqcheck: Verdict: EQUIVALENT (exit 0)         the ECO netlist against the patched RTL
+    SCAN SHIFT PASS                               the eco partition's 8 chains
+    RESET X PASS, 3000 cycles, 20 reads, 0 faults the patched RTL
+    the ECO stage stopped at the cell limit, as it must
+    the scan shift check failed chain 1 alone, as it must
+    the eco copy stopped at the stale patch, as it must
+    the eco run failed the base RTL, as it must
+    PASS build/handoff/eco_delta.rst: every change within its limit
+    signoff: both levels judged, own checks passed
+
+The hand-off holds, for both revisions and both levels, GDS, LEF, the
+netlist and its power-pin netlist, Liberty and SPEF at SS, TT and FF, and
+the SDC of both modes, with the ECO delta report: 29 cells added, 5
+removed, 0 resized, 0 moved, 51 nets rerouted. The eco partition's routed
+DEF is byte for byte that of the working checkout.
 
 The top's hold buffers
 ----------------------

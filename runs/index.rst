@@ -302,6 +302,16 @@ the die. Commit is the one whose files reproduce the run; runs marked
      - 0
      - 13,920
      - a998407
+   * - :doc:`020-signoff`, clean checkout, whole run
+     - isfahan_bb (eco)
+     - GDS, SIGNOFF PASS; frozen, 0 changes
+     - +47.7
+     - 0
+     - +4.7
+     - 0
+     - 0
+     - 131,478
+     - a998407
 
 Records without layout figures: :doc:`004-bench` (the testbench against the
 RTL, and the faults it found), :doc:`006-mutants` (mutant runs at both

@@ -47,23 +47,24 @@ the commit that reproduces it.
 | Sustained channels per lane | at least 16 | | 192 / (4 x 3) = 16 | 020; a998407 |
 | Testbench runs, time together | at most 12, under 40 s | | 10 runs, 49 s in the partition's run and 58 s in the top's, over 40 s (saturation alone about 30 s); 11 runs with `small_signal`, added after run 020: 43 s in the partition's bench group | 009, 020; a998407, then the commit that adds `small_signal` |
 | Flat timing at SS and FF (own check) | slack >= 0 | +36.9 ps setup at SS, +4.7 ps hold at FF, between registers of both levels timed flat | | 020; a998407 |
-| Eco revision: cells added, moved | at most 150, 400 | 29, 0 (SIGNOFF PASS) | frozen, 0 added (SIGNOFF PASS) | 020, 019; a998407, ecf622f |
+| Eco revision: cells added, moved | at most 150, 400 | 29, 0 (SIGNOFF PASS) | frozen, 0 added (SIGNOFF PASS) | 020; a998407 |
 
 What is closed and what is open
 -------------------------------
 
-Both levels of the base revision are signed off: one `make signoff` on a
+Both revisions are signed off at both levels: one `make signoff` on a
 clean checkout of commit `a998407` gave SIGNOFF PASS for `bb_band` (27
 groups) and for `isfahan_bb` (28 groups, `levels` and the partitions'
 current included), and every own check passed and failed on its bad input
-(run record 020).
+(run record 020). The same run then signed off the `eco` revision:
 
 - Partition, eco: SIGNOFF PASS in the same `make signoff` (28 groups):
-  29 cells added, none moved, the clock tree, macros, pins and outline
+  29 cells added, none moved, the ports, clock tree, pins and outline
   unchanged, equivalence with the patched RTL proved (run record 020).
-- Top, eco: SIGNOFF PASS on the same top layout with the ECO partition in
-  run record 019; the same `make signoff` judges it after the eco
-  partition.
+- Top, eco: SIGNOFF PASS in the same `make signoff` (29 groups): the top's
+  own layout frozen with 0 changes, `levels` on the eco partition's report,
+  drop 0.84% on VDD and 0.80% on VSS; then the ECO's own checks and `make
+  handoff` passed (run record 020).
 
 `signoff/pending` is empty; no check is waived. Still to do: `signoff run
 --release` on each of the four configurations and the release note of 1.0.
