@@ -312,6 +312,46 @@ the die. Commit is the one whose files reproduce the run; runs marked
      - 0
      - 131,478
      - a998407
+   * - :doc:`021-release`, clean checkout, release runs
+     - bb_band
+     - GDS, SIGNOFF PASS, release
+     - +36.9
+     - 0
+     - +7.2
+     - 0
+     - 0
+     - 13,920
+     - de3feeb
+   * - :doc:`021-release`, clean checkout, release runs
+     - isfahan_bb
+     - GDS, SIGNOFF PASS, release
+     - +47.7
+     - 0
+     - +4.7
+     - 0
+     - 0
+     - 131,478
+     - de3feeb
+   * - :doc:`021-release`, clean checkout, release runs
+     - bb_band (eco)
+     - GDS, SIGNOFF PASS, release; 29 cells added, 0 moved
+     - +36.9
+     - 0
+     - +7.2
+     - 0
+     - 0
+     - 13,920
+     - de3feeb
+   * - :doc:`021-release`, clean checkout, release runs
+     - isfahan_bb (eco)
+     - GDS, SIGNOFF PASS, release; frozen, 0 changes
+     - +47.7
+     - 0
+     - +4.7
+     - 0
+     - 0
+     - 131,478
+     - de3feeb
 
 Records without layout figures: :doc:`004-bench` (the testbench against the
 RTL, and the faults it found), :doc:`006-mutants` (mutant runs at both
