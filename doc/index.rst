@@ -12,3 +12,4 @@ receiver chip, in ASAP7 at 1.023 GHz.
    signal_processing
    integration
    design_review
+   release

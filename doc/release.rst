@@ -1,0 +1,89 @@
+Release 1.0
+===========
+
+Release 1.0 of ``isfahan_bb`` is commit ``de3feeb``, tagged ``v1.0``. It
+delivers both revisions, ``base`` and ``eco`` (see Revisions in
+:doc:`specification`), at both levels. The commits after it add run records
+and documents only.
+
+Contents
+--------
+
+- The RTL of both levels, frozen at commit ``1dd937d`` (see RTL freeze in
+  :doc:`specification`), the reference model and the testbench with its 11
+  runs.
+- The ``eco`` revision as patches in ``eco/`` to the RTL, the model and the
+  testbench (12 runs), and the scripted ECO on the routed partition:
+  29 cells added, 5 removed, none resized or moved, 51 nets rerouted, against
+  limits of 150 added and 400 moved. The top is frozen around it.
+- The constraints of both modes, the layout flow of both levels and the
+  sign-off configurations of both revisions.
+- The hand-off views that ``make handoff`` builds for both revisions and
+  both levels: GDS, the partition's LEF abstract, Liberty at SS, TT and FF,
+  the netlists, SPEF for each corner, the SDC of each mode and the ECO delta
+  report. :doc:`integration` lists each view and where make puts it.
+
+Sign-off
+--------
+
+``make signoff`` with ``--release`` was run once on a clean checkout of
+``de3feeb`` (run record "Release runs of 1.0"). It built everything from the
+RTL, gave SIGNOFF PASS in the release runs of all four configurations, with
+the locked limits compared, and every own check of the project passed and
+failed on its bad input.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, revision
+     - Verdict
+     - Setup, hold (ps)
+     - IR drop VDD, VSS
+     - Power
+   * - ``bb_band``, base
+     - SIGNOFF PASS
+     - +36.9, +7.2
+     - 0.95%, 0.82%
+     - 28.46 mW
+   * - ``isfahan_bb``, base
+     - SIGNOFF PASS
+     - +47.7, +4.7
+     - 0.84%, 0.80%
+     - 146.9 mW
+   * - ``bb_band``, eco
+     - SIGNOFF PASS
+     - +36.9, +7.2
+     - 0.95%, 0.82%
+     - 28.47 mW
+   * - ``isfahan_bb``, eco
+     - SIGNOFF PASS
+     - +47.7, +4.7
+     - 0.84%, 0.80%
+     - 146.9 mW
+
+Setup is at SS 0.63 V 100 C and hold at FF, with 5% derates and the SDC's
+uncertainty. The drop limits are 1% in the partition and 2% at the top.
+
+Open in 1.0
+-----------
+
+No check of the sign-off command is open or waived. These stay open without
+a missed limit:
+
+- The top's own cells are 20,488 synthesized and 30,792 routed, against an
+  estimate of 13,000 and a ceiling of 26,000. Of these, 3,767 are hold
+  buffers, mostly on scan paths (run record "Both levels signed off from a
+  clean checkout").
+- The testbench's runs take 41 to 53 s in the release runs, against the 40 s
+  asked for.
+- Power, IR drop and paths through the SRAMs at SS and FF rest on
+  typical-only SRAM views and are estimates.
+- The DRC deck ran on 36 of the partition's 150 windows and 271 of the top's
+  1,352. The partitions' pin edges were checked in full (run record "V4
+  spacing at the partitions' pin edges").
+- 3 of 30 mutants and 5 of 20 control mutants of the partition's draw, and 1
+  control mutant of the top's draw, are not caught by the testbench (run
+  records "Mutants at both levels" and "Testbench run time and review-case
+  checks" say why).
+- The ``eco`` revision is held until a field trial under airport DME pulses
+  approves it.

@@ -23,51 +23,51 @@ Targets and results
 
 Setup at SS 0.63 V 100 C and hold at FF, with 5% derates and the SDC's
 uncertainty. Routed figures are from the sign-off command's whole runs in
-run record 020, made by one `make signoff` on a clean checkout of commit
-`a998407`, unless marked "flow". Each names its run record in `runs/` and
-the commit that reproduces it.
+run record 021, the release runs of 1.0, made by one `make signoff` with
+`--release` on a clean checkout of commit `de3feeb`, unless marked "flow".
+Each names its run record in `runs/` and the commit that reproduces it.
 
 | Target | Limit | bb_band | isfahan_bb | Run, commit |
 |---|---|---|---|---|
 | Placed WNS within 5% of the period | no worse than -49 ps | 0 (+59.2 ps) | 0 (+103.0 ps) | 002, 003; 213aa61 |
-| Routed setup, `clk_core` 977.5 ps | slack >= 0 | +36.9 ps | +47.7 ps | 020; a998407 |
-| Routed hold, every corner | >= 0 beyond 8 ps | +7.2 ps | +4.7 ps | 020; a998407 |
-| Router violations, global-route overflow | 0, 0 | 0, 0 | 0, 0 | 020; a998407 |
-| Static IR drop | 1% / 2% | 0.95% (VDD), 0.82% (VSS) | 0.84% (VDD), 0.80% (VSS), at the partitions' middle lines, with each partition's 28.5 mW | 020; a998407 |
-| DRC beyond a stock block's, LVS | none, clean | none, clean (DRC on 36 of 150 windows) | none, clean (DRC on 271 of 1,352 windows; the pin edges in full in 011) | 011, 020; a998407 |
-| Port buffers (sign-off) | every port | pass | pass | 020; a998407 |
-| Cells (estimate, ceiling) | 24,000 / 13,000 (48,000 / 26,000) | 26,716 synthesized, 32,486 routed | 20,488 synthesized, 30,792 routed (over 26,000) | 013, 020; a998407 |
+| Routed setup, `clk_core` 977.5 ps | slack >= 0 | +36.9 ps | +47.7 ps | 021; de3feeb |
+| Routed hold, every corner | >= 0 beyond 8 ps | +7.2 ps | +4.7 ps | 021; de3feeb |
+| Router violations, global-route overflow | 0, 0 | 0, 0 | 0, 0 | 021; de3feeb |
+| Static IR drop | 1% / 2% | 0.95% (VDD), 0.82% (VSS) | 0.84% (VDD), 0.80% (VSS), at the partitions' middle lines, with each partition's 28.5 mW | 021; de3feeb |
+| DRC beyond a stock block's, LVS | none, clean | none, clean (DRC on 36 of 150 windows) | none, clean (DRC on 271 of 1,352 windows; the pin edges in full in 011) | 011, 021; de3feeb |
+| Port buffers (sign-off) | every port | pass | pass | 021; de3feeb |
+| Cells (estimate, ceiling) | 24,000 / 13,000 (48,000 / 26,000) | 26,716 synthesized, 32,486 routed | 20,488 synthesized, 30,792 routed (over 26,000) | 013, 021; de3feeb |
 | `LANES` | 3 to 6, nearest 24,000 cells | 3 | 3 | 001; 0b88d61 |
 | Partition utilization, aspect | 52%, 1.5:1 | 52.9% placed, 1.47:1 | | 007; d57e109 |
 | Top aspect | 2:1 | | 2.00:1 (512.8 x 256.4 um) | 003; 213aa61 |
 | Channels between partitions | at most 12 um | | 11.8 um | 007; d57e109 |
-| SLVT share (own check) | at most 35% | 5.2% routed | 1.4% routed | 020; a998407 |
-| Coverage, lines and branches | 90% | 99.8%, 98.3% | 99.6%, 98.5% | 020; a998407 |
-| Mutants caught (all, control) | 85%, 70% | 90%, 75% | 100%, 95% | 020; a998407 |
-| Sustained channels per lane | at least 16 | | 192 / (4 x 3) = 16 | 020; a998407 |
-| Testbench runs, time together | at most 12, under 40 s | | 10 runs, 49 s in the partition's run and 58 s in the top's, over 40 s (saturation alone about 30 s); 11 runs with `small_signal`, added after run 020: 43 s in the partition's bench group | 009, 020; a998407, then the commit that adds `small_signal` |
-| Flat timing at SS and FF (own check) | slack >= 0 | +36.9 ps setup at SS, +4.7 ps hold at FF, between registers of both levels timed flat | | 020; a998407 |
-| Eco revision: cells added, moved | at most 150, 400 | 29, 0 (SIGNOFF PASS) | frozen, 0 added (SIGNOFF PASS) | 020; a998407 |
+| SLVT share (own check) | at most 35% | 5.2% routed | 1.4% routed | 021; de3feeb |
+| Coverage, lines and branches | 90% | 99.8%, 98.3% | 99.6%, 98.5% | 021; de3feeb |
+| Mutants caught (all, control) | 85%, 70% | 90%, 75% | 100%, 95% | 021; de3feeb |
+| Sustained channels per lane | at least 16 | | 192 / (4 x 3) = 16 | 021; de3feeb |
+| Testbench runs, time together | at most 12, under 40 s | | 11 runs (12 in the eco revision); 41 s in the partition's run, 45 s in the top's, 50 and 53 s in the eco revision's, over 40 s (saturation alone about 30 s) | 009, 021; de3feeb |
+| Flat timing at SS and FF (own check) | slack >= 0 | +36.9 ps setup at SS, +4.7 ps hold at FF, between registers of both levels timed flat | | 021; de3feeb |
+| Eco revision: cells added, moved | at most 150, 400 | 29, 0 (SIGNOFF PASS) | frozen, 0 added (SIGNOFF PASS) | 021; de3feeb |
 
 What is closed and what is open
 -------------------------------
 
-Both revisions are signed off at both levels: one `make signoff` on a
-clean checkout of commit `a998407` gave SIGNOFF PASS for `bb_band` (27
-groups) and for `isfahan_bb` (28 groups, `levels` and the partitions'
-current included), and every own check passed and failed on its bad input
-(run record 020). The same run then signed off the `eco` revision:
+Release 1.0 is commit `de3feeb`, tagged `v1.0` (see the release note in
+[doc/release.rst](doc/release.rst)). Both revisions are signed off at both
+levels: one `make signoff` with `--release` on a clean checkout of that
+commit gave SIGNOFF PASS in the release runs of all four configurations,
+with the locked limits compared, and every own check passed and failed on
+its bad input (run record 021):
 
-- Partition, eco: SIGNOFF PASS in the same `make signoff` (28 groups):
-  29 cells added, none moved, the ports, clock tree, pins and outline
-  unchanged, equivalence with the patched RTL proved (run record 020).
-- Top, eco: SIGNOFF PASS in the same `make signoff` (29 groups): the top's
-  own layout frozen with 0 changes, `levels` on the eco partition's report,
-  drop 0.84% on VDD and 0.80% on VSS; then the ECO's own checks and `make
-  handoff` passed (run record 020).
+- Partition, base: 29 groups.
+- Top, base: 30 groups, `levels` and the partitions' current included.
+- Partition, eco: 30 groups, 29 cells added, none moved, the ports, clock
+  tree, pins and outline unchanged, equivalence with the patched RTL proved.
+- Top, eco: 31 groups, the top's own layout frozen with 0 changes,
+  `levels` on the eco partition's report, drop 0.84% on VDD and 0.80% on
+  VSS. The ECO's own checks and `make handoff` passed after it.
 
-`signoff/pending` is empty; no check is waived. Still to do: `signoff run
---release` on each of the four configurations and the release note of 1.0.
+`signoff/pending` is empty; no check is waived.
 
 What stays open without a pending row, since no limit misses:
 
@@ -75,8 +75,8 @@ What stays open without a pending row, since no limit misses:
   requirements' estimate of 13,000 and ceiling of 26,000; the specification
   explains the growth, and run record 020 reads the 3,767 hold buffers,
   mostly on scan hops.
-- The testbench's runs take 49 s in the partition's run and 58 s in the
-  top's, against the 40 s asked for; the saturation run alone about 30 s.
+- The testbench's runs take 41 to 53 s in the release runs, against the
+  40 s asked for; the saturation run alone about 30 s.
 - Power and IR drop rest on typical-only SRAM views and the macros' stated
   power, and are estimates; so are paths through the SRAMs at SS and FF.
 - The DRC deck samples windows: 36 of the partition's 150, 271 of the top's
@@ -84,9 +84,8 @@ What stays open without a pending row, since no limit misses:
 - The partition's draw leaves 3 of 30 mutants and 5 of 20 control mutants
   uncaught, and the top's draw 1 control mutant; run records 006 and 009
   say, for each, what it changes and why the testbench does not see it. The
-  eco draw had one more, in the whitening filter's prediction sum, which the
-  run `small_signal` now catches in a scratch copy (run record 020); the
-  mutant groups have not been run again with it.
+  eco draw leaves the same ones; its one more survivor of run record 020 is
+  caught by the run `small_signal` (run record 021).
 - The testbench's runs: 11 in the base revision and 12 in the eco one, the
   most the sign-off command allows.
 
