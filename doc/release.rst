@@ -1,7 +1,7 @@
 Release 1.0
 ===========
 
-Release 1.0 of ``isfahan_bb`` is commit ``de3feeb``, tagged ``v1.0``. It
+Release 1.0 of ``isfahan_bb`` is commit ``de3feeb``. It
 delivers both revisions, ``base`` and ``eco`` (see Revisions in
 :doc:`specification`), at both levels. The commits after it add run records
 and documents only.

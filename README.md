@@ -52,7 +52,7 @@ Each names its run record in `runs/` and the commit that reproduces it.
 What is closed and what is open
 -------------------------------
 
-Release 1.0 is commit `de3feeb`, tagged `v1.0` (see the release note in
+Release 1.0 is commit `de3feeb` (see the release note in
 [doc/release.rst](doc/release.rst)). Both revisions are signed off at both
 levels: one `make signoff` with `--release` on a clean checkout of that
 commit gave SIGNOFF PASS in the release runs of all four configurations,
