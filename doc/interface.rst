@@ -303,7 +303,8 @@ Types 0x8 to 0xB as on ``host_in``, and:
 A ``REFILL`` is one word. It is sent only between other packets, so it waits
 for the rest of at most one band packet (4 words), and for ``cmd_ready``,
 which the band holds low during its reset sweep and while a channel command
-waits out a swap window (at most about 35 cycles).
+waits out a swap window and is applied (at most 43 cycles after the
+command's last word). A band's refills arrive in the order of its requests.
 
 Dump link (band to top)
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -1055,9 +1055,9 @@ most 2.8 a slot at 0.23 chips a sample.
 A request waits behind at most seven others of its band. The band's turn
 comes at least every 32 cycles, or 40 when a request for the channel just
 served waits a period. Its two refill slots never slow it below that, because
-a slot comes back when its refill is put on the command link, at most about
-50 cycles after the refill starts. A refill therefore starts within
-8 x 40 = 320 cycles of its request and reaches its band about 50 cycles
+a slot comes back when its refill is put on the command link, at most 61
+cycles after the refill starts. A refill therefore starts within
+8 x 40 = 320 cycles of its request and reaches its band at most 70 cycles
 later. This is far inside the 2,560 cycles between two loads of a channel,
 on which the window rules of `Code window and refills`_ rely. The wait is not
 seen at the ports. ``+test=refills`` starts every channel at once, checks
