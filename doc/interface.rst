@@ -567,7 +567,8 @@ Top registers
      - ``EPOCH_PERIOD``
      - RW
      - 1,023,000
-     - ``[19:0]`` cycles of ``clk_core`` an epoch; a write restarts the count
+     - ``[19:0]`` cycles of ``clk_core`` an epoch (0 stands for 2^20); a
+       write restarts the count
    * - 0x02
      - ``EPOCH_COUNT``
      - RO
@@ -659,7 +660,7 @@ Band registers
      - ``STARVED_DUMPS``
      - RO
      - 0
-     - ``[15:0]`` dumps flagged code-starved, saturating
+     - ``[15:0]`` dumps sent with the code-starved flag, saturating
    * - 0x13
      - ``REFILLS_DROPPED``
      - RO
@@ -669,7 +670,8 @@ Band registers
      - ``DUMPS_LOST``
      - RO
      - 0
-     - ``[15:0]`` dumps lost because the lane's dump register was full
+     - ``[15:0]`` dumps lost because the lane's dump register was full,
+       saturating
    * - 0x15
      - ``CHANNELS_ENABLED``
      - RO
@@ -700,7 +702,8 @@ Where requests meet
    * - same
      - a refill whose generation differs from the channel's, or whose half is
        not one that the window expects, or whose slot already holds it
-     - dropped, and counted in ``REFILLS_DROPPED`` unless it was a duplicate
+     - dropped, and counted in ``REFILLS_DROPPED`` unless it was a duplicate.
+       These rules apply whether the channel is enabled or stopped.
    * - history ring (256x32, one port)
      - a lane read and the writer's word in the same cycle
      - the read goes first; the word waits in a one-word buffer for a cycle
