@@ -47,8 +47,9 @@ The front end (blanker, filter and requantizer) hands a sample to the ring's
 writer 25 cycles after it enters the front end, which is 26 cycles after the
 partition's sample port. The band registers that the front end uses
 (``BLANK_THRESHOLD``, ``BLANK_HOLD``, ``FILTER_CTRL`` and ``REQUANT_SHIFT``)
-are taken with each sample and travel with it, so a write applies from the
-next sample that arrives after it.
+are taken with each sample and travel with it. A write applies to the
+samples taken two or more cycles after its payload word moves on the command
+link, and a sample taken in that cycle or the next keeps the old value.
 
 Pulse blanker
 ~~~~~~~~~~~~~
