@@ -739,12 +739,15 @@ own domain, and each domain's reset is held until the other domain has
 acknowledged it, so a pulse of two cycles of its own clock resets both sides of every
 sample FIFO. While either side of a FIFO is in reset the write side discards samples
 and the read side presents none. Once both sides are out of reset the band's
-sample-gap flag is set.
+sample-gap flag is set. After a core reset alone the four flags are set 66
+cycles before ``host_in_ready`` rises.
 
 Each reset must be sampled low at two consecutive rising edges of its own
 clock. ``host_in_ready`` falls after the second ``clk_core`` edge that samples
 ``rst_core_n`` low, and a word accepted at those two edges is lost with the
 rest of the core state, so the host offers nothing while it holds the reset.
+``host_out_valid`` is low from the third ``clk_core`` edge after the second
+that samples ``rst_core_n`` low.
 The sample FIFOs take samples at the first two ``clk_adc`` edges that sample
 ``rst_adc_n`` low and discard every later one until both sides are out of
 reset. The first transfer after a reset is the first one offered while

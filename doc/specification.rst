@@ -612,11 +612,14 @@ keeps its contents, while the LFSR words must be written again.
        every band has finished its sweep. ``host_out`` starts with four
        ``RESET_NOTICE`` words, and the decoder discards ``host_in`` words
        until ``RESYNC``. Dumps still in the buffer are lost. The four sample-gap
-       flags are set once both sides of each FIFO are out of reset.
+       flags are set once both sides of each FIFO are out of reset, 66 cycles
+       before ``host_in_ready`` rises.
      - Registers return to their reset values. The sweep clears the enable
        bits and the taps with ``cmd_ready`` low. No dump or request is sent
-       until a channel is started. Sample and epoch counts restart from 0 with
-       the first sample and tick after ``rst_n`` rises.
+       until a channel is started. A ``sample_valid`` or ``epoch_tick`` at the
+       first edge that samples ``rst_n`` high is ignored like those during the
+       reset, and sample and epoch counts restart from 0 with the first sample
+       and tick taken from the next edge on.
    * - ADC (``rst_adc_n``)
      - The four FIFOs' write sides are reset, and the read sides are held by
        the handshake and present no samples. All other ``clk_core`` logic
@@ -639,8 +642,9 @@ No port accepts a transfer while the logic behind it is in reset:
        finished its sweep
    * - ``host_out``
      - ``host_out_valid`` low, then four ``RESET_NOTICE`` words first
-   * - partition ``sample_data``
-     - ignored while ``rst_n`` is low, taken from the first cycle after
+   * - partition ``sample_valid``, ``epoch_tick``
+     - ignored at every edge that samples ``rst_n`` low and at the first that
+       samples it high, taken from the next edge on
    * - partition ``cmd``
      - ``cmd_ready`` low during reset, the sweep and the tap clear
    * - partition ``dump``
