@@ -18,7 +18,8 @@ spreading code, the configuration decoder, the dump merger and the 1 ms epoch
 time base. A partition has 26,771 cells after synthesis and 28,014 after
 placement, with four SRAMs. The top has 18,928 cells of its own after
 synthesis and 23,324 after placement, with six SRAMs. About 135,000 cells and
-22 macros are placed in all, before the clock trees and hold repair.
+22 macros are placed in all, before the clock trees and hold repair. Routed,
+a partition has 32,486 cells and the top 30,792, about 161,000 in all.
 
 The ports, packets and registers are specified in :doc:`interface`, and the
 exact arithmetic of a band in :doc:`signal_processing`. The time-multiplexed
@@ -555,19 +556,34 @@ same bound is safe for it.
 Clock gating is used throughout. Every gate is the kit's ``ICGx1_ASAP7_75t_R``
 inside the ``clock_gate`` wrapper, with its test enable driven by ``scan_en``,
 so every gate is open during shift. Synthesis keeps the RTL's gates and adds
-none (49 in a partition, 127 in the top's own logic). The SRAM clock pins hang
-on the register tree, with no tree of their own, so a macro and the registers
-around it are balanced like any other registers.
+none (49 in a partition, 127 in the top's own logic). The SRAM clock pins are
+taken off the clock nets before the trees are built. Each is then driven by
+a copy of the nearest ungated leaf buffer of its own clock, fed from the same
+net and placed at the pin, so a macro sees the latency of the registers
+around it and the leaf keeps its slew.
 
-The clock trees are not built yet, and placement is timed with ideal clocks.
-In the partition the clock enters at the middle of the south edge, and the
-tree is to be built from there. At the top the ``clk_core`` root is the pin on
-the south edge just east of the PLL keep-out. The trunk is to run north in
-the centre channel to the middle of the spine, and branch there to the four
-partition clock pins and to the two wings. The ``clk_adc`` tree is to stay
-in the south strip. Its pin is just west of the keep-out, and it is to reach
-the write sides east of the keep-out by passing between the keep-out and the
-south row of partitions.
+Placement is timed with ideal clocks, and every later stage with the built
+trees. Each tree starts at a ``BUFx12_ASAP7_75t_L`` root buffer, uses
+buffers of x4 to x12 and no inverters, and is built for a skew of at most
+30 ps. In the partition the clock enters at the middle of the south edge, and
+the tree is built from there on M4 and M5. At the top the trees use M4 to M7,
+and the partitions' clock pins are sinks whose latency is taken from the
+partition's timing view. The ``clk_core`` root is the pin on the south edge
+just east of the PLL keep-out. The trunk runs north in the centre channel to
+the spine, where it branches to the four partition clock pins and to the two
+wings. The ``clk_adc`` tree stays in the south strip. Its pin is just west of
+the keep-out, and it reaches the write sides east of the keep-out by passing
+between the keep-out and the south row of partitions. The top's sinks are
+clustered within 25 um, because the gated clocks of the FIFO words reach
+registers spread along the south strip and larger clusters left their slew
+over 60 ps.
+
+Sign-off reads a clock skew at the port registers of 12.1 ps in the
+partition (run record "Both levels signed off from a clean checkout") and
+17.4 ps at the top (run record "Release runs of 1.0"), against a limit of
+48.9 ps. The partition's tree has a latency of 176 ps with 24 ps of skew (run
+record "Whole sign-off runs, flat timing and own checks", whose partition
+layout is the one released).
 
 Resets
 ------
