@@ -303,7 +303,8 @@ Types 0x8 to 0xB as on ``host_in``, and:
 A ``REFILL`` is one word. It is sent only between other packets, so it waits
 for the rest of at most one band packet (4 words), and for ``cmd_ready``,
 which the band holds low during its reset sweep and while a channel command
-waits out a swap window (at most about 35 cycles).
+waits out a swap window and is applied (at most 43 cycles after the
+command's last word). A band's refills arrive in the order of its requests.
 
 Dump link (band to top)
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -566,7 +567,8 @@ Top registers
      - ``EPOCH_PERIOD``
      - RW
      - 1,023,000
-     - ``[19:0]`` cycles of ``clk_core`` an epoch; a write restarts the count
+     - ``[19:0]`` cycles of ``clk_core`` an epoch (0 stands for 2^20); a
+       write restarts the count
    * - 0x02
      - ``EPOCH_COUNT``
      - RO
@@ -658,7 +660,7 @@ Band registers
      - ``STARVED_DUMPS``
      - RO
      - 0
-     - ``[15:0]`` dumps flagged code-starved, saturating
+     - ``[15:0]`` dumps sent with the code-starved flag, saturating
    * - 0x13
      - ``REFILLS_DROPPED``
      - RO
@@ -668,7 +670,8 @@ Band registers
      - ``DUMPS_LOST``
      - RO
      - 0
-     - ``[15:0]`` dumps lost because the lane's dump register was full
+     - ``[15:0]`` dumps lost because the lane's dump register was full,
+       saturating
    * - 0x15
      - ``CHANNELS_ENABLED``
      - RO
@@ -699,7 +702,8 @@ Where requests meet
    * - same
      - a refill whose generation differs from the channel's, or whose half is
        not one that the window expects, or whose slot already holds it
-     - dropped, and counted in ``REFILLS_DROPPED`` unless it was a duplicate
+     - dropped, and counted in ``REFILLS_DROPPED`` unless it was a duplicate.
+       These rules apply whether the channel is enabled or stopped.
    * - history ring (256x32, one port)
      - a lane read and the writer's word in the same cycle
      - the read goes first; the word waits in a one-word buffer for a cycle
@@ -735,12 +739,15 @@ own domain, and each domain's reset is held until the other domain has
 acknowledged it, so a pulse of two cycles of its own clock resets both sides of every
 sample FIFO. While either side of a FIFO is in reset the write side discards samples
 and the read side presents none. Once both sides are out of reset the band's
-sample-gap flag is set.
+sample-gap flag is set. After a core reset alone the four flags are set 66
+cycles before ``host_in_ready`` rises.
 
 Each reset must be sampled low at two consecutive rising edges of its own
 clock. ``host_in_ready`` falls after the second ``clk_core`` edge that samples
 ``rst_core_n`` low, and a word accepted at those two edges is lost with the
 rest of the core state, so the host offers nothing while it holds the reset.
+``host_out_valid`` is low from the third ``clk_core`` edge after the second
+that samples ``rst_core_n`` low.
 The sample FIFOs take samples at the first two ``clk_adc`` edges that sample
 ``rst_adc_n`` low and discard every later one until both sides are out of
 reset. The first transfer after a reset is the first one offered while

@@ -18,7 +18,8 @@ spreading code, the configuration decoder, the dump merger and the 1 ms epoch
 time base. A partition has 26,771 cells after synthesis and 28,014 after
 placement, with four SRAMs. The top has 18,928 cells of its own after
 synthesis and 23,324 after placement, with six SRAMs. About 135,000 cells and
-22 macros are placed in all, before the clock trees and hold repair.
+22 macros are placed in all, before the clock trees and hold repair. Routed,
+a partition has 32,486 cells and the top 30,792, about 161,000 in all.
 
 The ports, packets and registers are specified in :doc:`interface`, and the
 exact arithmetic of a band in :doc:`signal_processing`. The time-multiplexed
@@ -47,8 +48,9 @@ The front end (blanker, filter and requantizer) hands a sample to the ring's
 writer 25 cycles after it enters the front end, which is 26 cycles after the
 partition's sample port. The band registers that the front end uses
 (``BLANK_THRESHOLD``, ``BLANK_HOLD``, ``FILTER_CTRL`` and ``REQUANT_SHIFT``)
-are taken with each sample and travel with it, so a write applies from the
-next sample that arrives after it.
+are taken with each sample and travel with it. A write applies to the
+samples taken two or more cycles after its payload word moves on the command
+link, and a sample taken in that cycle or the next keeps the old value.
 
 Pulse blanker
 ~~~~~~~~~~~~~
@@ -554,19 +556,34 @@ same bound is safe for it.
 Clock gating is used throughout. Every gate is the kit's ``ICGx1_ASAP7_75t_R``
 inside the ``clock_gate`` wrapper, with its test enable driven by ``scan_en``,
 so every gate is open during shift. Synthesis keeps the RTL's gates and adds
-none (49 in a partition, 127 in the top's own logic). The SRAM clock pins hang
-on the register tree, with no tree of their own, so a macro and the registers
-around it are balanced like any other registers.
+none (49 in a partition, 127 in the top's own logic). The SRAM clock pins are
+taken off the clock nets before the trees are built. Each is then driven by
+a copy of the nearest ungated leaf buffer of its own clock, fed from the same
+net and placed at the pin, so a macro sees the latency of the registers
+around it and the leaf keeps its slew.
 
-The clock trees are not built yet, and placement is timed with ideal clocks.
-In the partition the clock enters at the middle of the south edge, and the
-tree is to be built from there. At the top the ``clk_core`` root is the pin on
-the south edge just east of the PLL keep-out. The trunk is to run north in
-the centre channel to the middle of the spine, and branch there to the four
-partition clock pins and to the two wings. The ``clk_adc`` tree is to stay
-in the south strip. Its pin is just west of the keep-out, and it is to reach
-the write sides east of the keep-out by passing between the keep-out and the
-south row of partitions.
+Placement is timed with ideal clocks, and every later stage with the built
+trees. Each tree starts at a ``BUFx12_ASAP7_75t_L`` root buffer, uses
+buffers of x4 to x12 and no inverters, and is built for a skew of at most
+30 ps. In the partition the clock enters at the middle of the south edge, and
+the tree is built from there on M4 and M5. At the top the trees use M4 to M7,
+and the partitions' clock pins are sinks whose latency is taken from the
+partition's timing view. The ``clk_core`` root is the pin on the south edge
+just east of the PLL keep-out. The trunk runs north in the centre channel to
+the spine, where it branches to the four partition clock pins and to the two
+wings. The ``clk_adc`` tree stays in the south strip. Its pin is just west of
+the keep-out, and it reaches the write sides east of the keep-out by passing
+between the keep-out and the south row of partitions. The top's sinks are
+clustered within 25 um, because the gated clocks of the FIFO words reach
+registers spread along the south strip and larger clusters left their slew
+over 60 ps.
+
+Sign-off reads a clock skew at the port registers of 12.1 ps in the
+partition (run record "Both levels signed off from a clean checkout") and
+17.4 ps at the top (run record "Release runs of 1.0"), against a limit of
+48.9 ps. The partition's tree has a latency of 176 ps with 24 ps of skew (run
+record "Whole sign-off runs, flat timing and own checks", whose partition
+layout is the one released).
 
 Resets
 ------
@@ -611,11 +628,14 @@ keeps its contents, while the LFSR words must be written again.
        every band has finished its sweep. ``host_out`` starts with four
        ``RESET_NOTICE`` words, and the decoder discards ``host_in`` words
        until ``RESYNC``. Dumps still in the buffer are lost. The four sample-gap
-       flags are set once both sides of each FIFO are out of reset.
+       flags are set once both sides of each FIFO are out of reset, 66 cycles
+       before ``host_in_ready`` rises.
      - Registers return to their reset values. The sweep clears the enable
        bits and the taps with ``cmd_ready`` low. No dump or request is sent
-       until a channel is started. Sample and epoch counts restart from 0 with
-       the first sample and tick after ``rst_n`` rises.
+       until a channel is started. A ``sample_valid`` or ``epoch_tick`` at the
+       first edge that samples ``rst_n`` high is ignored like those during the
+       reset, and sample and epoch counts restart from 0 with the first sample
+       and tick taken from the next edge on.
    * - ADC (``rst_adc_n``)
      - The four FIFOs' write sides are reset, and the read sides are held by
        the handshake and present no samples. All other ``clk_core`` logic
@@ -638,8 +658,9 @@ No port accepts a transfer while the logic behind it is in reset:
        finished its sweep
    * - ``host_out``
      - ``host_out_valid`` low, then four ``RESET_NOTICE`` words first
-   * - partition ``sample_data``
-     - ignored while ``rst_n`` is low, taken from the first cycle after
+   * - partition ``sample_valid``, ``epoch_tick``
+     - ignored at every edge that samples ``rst_n`` low and at the first that
+       samples it high, taken from the next edge on
    * - partition ``cmd``
      - ``cmd_ready`` low during reset, the sweep and the tap clear
    * - partition ``dump``
@@ -1055,9 +1076,9 @@ most 2.8 a slot at 0.23 chips a sample.
 A request waits behind at most seven others of its band. The band's turn
 comes at least every 32 cycles, or 40 when a request for the channel just
 served waits a period. Its two refill slots never slow it below that, because
-a slot comes back when its refill is put on the command link, at most about
-50 cycles after the refill starts. A refill therefore starts within
-8 x 40 = 320 cycles of its request and reaches its band about 50 cycles
+a slot comes back when its refill is put on the command link, at most 61
+cycles after the refill starts. A refill therefore starts within
+8 x 40 = 320 cycles of its request and reaches its band at most 70 cycles
 later. This is far inside the 2,560 cycles between two loads of a channel,
 on which the window rules of `Code window and refills`_ rely. The wait is not
 seen at the ports. ``+test=refills`` starts every channel at once, checks
