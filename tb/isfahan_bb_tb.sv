@@ -522,6 +522,9 @@ module isfahan_bb_tb;
   always @(posedge clk_core) begin
     bit taken;
     taken = host_started && host_out_valid === 1'b1 && host_out_ready === 1'b1;
+    if (host_started && !reset_due && out_packet.size() != 0 && host_out_valid !== 1'b1)
+      sb.error($sformatf("host_out_valid low after %0d words of the packet with header %h", out_packet.size(),
+                         out_packet[0]));
     if (taken)
       take_word(host_out_data);
     case (out_mode)

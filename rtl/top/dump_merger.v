@@ -343,18 +343,40 @@ module dump_merger (
 
   assign host_out_data = out_words[63:0];
 
+  // packet release
+  // The mover can hold the buffer for several packets in a row, so a header
+  // is not offered until the rest of its packet is in the queue, or in the
+  // read pipe close enough behind it to follow without a gap.
+  reg  [1:0] push_left;
+  reg  [1:0] held;
+  wire       push_header = push & (push_left == 2'd0);
+  wire [1:0] left_next = push_header ? push_data[57:56] : push_left - {1'b0, push};
+  wire       push_last = push & (left_next == 2'd0);
+  wire       held_grow = push & ~push_last & (push_header | (held != 2'd0));
+  wire       payload_sure = read_pipe[0] & ((left_next == 2'd1) | ((left_next == 2'd2) & read_issue));
+  wire [1:0] held_next = (push_last | payload_sure) ? 2'd0 : held + {1'b0, held_grow};
+
+  // host_out_ready only selects between the two outcomes, to keep the port's path short
+  wire [2:0] out_count_pushed = out_count + {2'd0, push};
+  wire       valid_kept = out_count_pushed != {1'b0, held_next};
+  wire       valid_popped = out_count_pushed != {1'b0, held_next} + 3'd1;
+
   always @(posedge clk_core) begin
     if (reset_q) begin
       out_count <= 3'd0;
       read_pipe <= 2'b00;
       notices_left <= NOTICES;
+      push_left <= 2'd0;
+      held <= 2'd0;
       host_out_valid <= 1'b0;
     end else begin
       out_count <= out_count_next;
       read_pipe <= {read_pipe[0], read_issue};
       if (push_notice)
         notices_left <= notices_left - 3'd1;
-      host_out_valid <= out_count_next != 3'd0;
+      push_left <= left_next;
+      held <= held_next;
+      host_out_valid <= pop ? valid_popped : valid_kept;
     end
   end
 
