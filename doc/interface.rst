@@ -717,6 +717,11 @@ Where requests meet
      - dumps of several bands and a read response at once
      - dumps moved round-robin, a whole packet at a time, and the read
        response once no dump waits
+   * - dump buffer
+     - a write from the merger's staging and a read toward ``host_out``
+     - the write goes first. A header is offered on ``host_out`` only once
+       the rest of its packet has been read, so the payload follows it
+       without a gap
    * - code server queues
      - requests of several bands in one cycle
      - each band has its own queue, so none is lost unless that queue is full

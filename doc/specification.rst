@@ -423,6 +423,9 @@ is outstanding at a time. The merger takes the staged dumps round-robin, and
 the read response once no dump is staged, a whole packet at a time. It fills
 in the band field and writes them to the 256x64 dump buffer, from which they
 leave on ``host_out`` in order through a four-word output queue.
+Writes take the buffer's one port ahead of reads and can keep it for several
+packets in a row, so the output queue offers a header only once the rest of
+its packet is in the queue or already read from the buffer.
 ``dump_ready`` is low only while the input queue is full behind a staged dump
 that waits for its turn, at most 16 cycles, and a request or response word
 behind that dump waits as long.
