@@ -595,7 +595,8 @@ module bb_lane (
   wire       refill_parity = refill_half[0];
   wire [8:0] pending_half_same = refill_parity ? pending_half_odd : pending_half_even;
   wire       refill_match = command_generation == generation_now;
-  wire       refill_repeat = pending_refill[refill_parity] & (pending_half_same == refill_half);
+  wire       refill_expected;
+  wire       refill_repeat = pending_refill[refill_parity] & (pending_half_same == refill_half) & refill_expected;
   wire       refill_replace = pending_refill[refill_parity] & ~refill_repeat;
   wire       refill_keep = refill_write & refill_match & ~refill_repeat;
 
@@ -667,6 +668,8 @@ module bb_lane (
 
   wire expected_even = (pending_half_even == base_half) | (pending_half_even == base_next);
   wire expected_odd = (pending_half_odd == base_half) | (pending_half_odd == base_next);
+
+  assign refill_expected = (refill_half == base_half) | (refill_half == base_next);
 
   reg [1:0] accept;
 
