@@ -374,11 +374,11 @@ three payload words.
 The code length must be at least 64 chips, and the number of 32-chip halves
 that it takes, ``ceil(length / 32)``, must be even. The code rate must be at
 most 0.23 chips a sample (``0x3AE1_47AE``), so that a refill requested in one
-batch arrives before the channel needs it. A refill for a resident channel
-goes straight into the lane's window when the window expects it and its
-slot is empty, so a short last half at a code's wrap does not starve it. The integration (length x periods /
-rate) must be at least 128 samples. Every GNSS code that the receiver tracks
-meets these rules.
+batch arrives before the channel needs it. A short last half needs no rule of
+its own, because the window requests half 0 a whole half ahead of the wrap
+(see Code window and refills in :doc:`specification`). The integration
+(length x periods / rate) must be at least 128 samples. Every GNSS code that
+the receiver tracks meets these rules.
 
 The channel's LFSR word must be written before its ``CHAN_START``, because
 the code server reads it for every request and its store is not reset.

@@ -206,10 +206,11 @@ the band's command register with ``cmd_ready`` low.
 
 A ``CHAN_START`` writes the state word and clears the channel's two
 accumulator words. The channel then waits for a complete window. Each load of
-the channel with a half still missing holds its phases for the whole slot, and
-the channel integrates from the first sample of the first batch in which it is
-loaded with both halves of its window present. A start therefore never gives
-a code-starved first dump.
+the channel with a half still missing, or with its window behind (see `Code
+window and refills`_), holds its phases for the whole slot, and the channel
+integrates from the first sample of the first batch in which it is loaded with
+both halves of its window present. A start therefore never gives a
+code-starved first dump.
 
 The command receiver drops a ``CHAN_START``, ``CHAN_STOP`` or ``REFILL`` for
 a channel at or above 16 x ``LANES`` (48), so channels 48 to 63 are never
@@ -249,7 +250,8 @@ State word
      - code-starved flag of the current dump, and while bit 255 is set, a
        load since the start
    * - ``[188]``
-     - saturated flag of the current dump
+     - saturated flag of the current dump, and while bit 255 is set, a window
+       started behind (see `Code window and refills`_)
    * - ``[189]``, ``[190]``
      - window half 0 present, window half 1 present
    * - ``[222:191]``
@@ -258,18 +260,29 @@ State word
      - window half 1, the odd halves of the code
    * - ``[255]``
      - waiting for its window, set by a start and cleared by the first load
-       that finds both halves present
+       that finds both halves present and the window not behind
 
 The reset sweep writes zero to all 64 words, which clears every enable bit.
 
 Code window and refills
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The code window holds two 32-chip halves. Half ``h`` of a code (chips ``32h``
-to ``32h + 31``) goes in window half ``h mod 2``, and each tap reads its chip
-at its chip index modulo 64. A code of an odd number of halves would put two
+The code window holds two 32-chip places. Half ``h`` of a code (chips ``32h``
+to ``32h + 31``) goes in place ``h mod 2``, and each tap reads its chip at its
+chip index modulo 64. A code of an odd number of halves would put two
 consecutive halves in the same place at the wrap from the last half to half 0,
 which is why :doc:`interface` requires an even number.
+
+The window holds the segment of the code that contains the late tap and the
+segment after it, one in each place. Every segment is a half, except at the
+end of a code of ``nh`` halves whose last half has ``L`` chips (1 to 32). There
+the last segment is the last 32 chips of the code, from chip
+``P = 32 (nh - 2) + L`` on, and it takes place 1. Its chips of half ``nh - 2``,
+bits ``L`` to 31 (the tail), are copied from place 0 into the same bits of
+place 1 when the late tap reaches ``P``, and a refill of half ``nh - 1``
+writes only bits 0 to ``L - 1`` of place 1. Until then a tap reads the tail
+from place 0, which holds all of half ``nh - 2``. When ``L`` is 32 the tail is
+empty and the last segment is the last half.
 
 .. list-table::
    :header-rows: 1
@@ -279,13 +292,13 @@ which is why :doc:`interface` requires an even number.
    * - ``CHAN_START``
      - empties the window and requests the half that holds the late tap and
        then the half after it, the late half first
-   * - the late tap leaves half ``h``
-     - requests half ``h + 2`` (modulo the number of halves) for the place
-       that ``h`` held
-   * - a load, other than the first after a start, finds a half missing
-     - requests that half again
+   * - the late tap leaves segment ``s``
+     - requests the half of segment ``s + 2`` (modulo the number of halves)
+       for the place that ``s`` held, so half 0 is requested at ``P``
+   * - a load, other than the first after a start, finds a place empty
+     - requests its half again
    * - ``REFILL`` for a resident channel
-     - goes straight into the window when the window expects it and its half
+     - goes straight into the window when the window expects it and its place
        is empty, and otherwise is held in the lane's pending register and
        merged into the store
    * - ``REFILL`` for a channel that is not resident
@@ -293,6 +306,21 @@ which is why :doc:`interface` requires an even number.
    * - ``REFILL`` of another generation, for a half that the window does not
        expect, or for a half already held
      - dropped, and counted in ``REFILLS_DROPPED`` unless it was a duplicate
+
+The early and prompt taps lie less than two chips ahead of the late tap, so
+every tap's chip lies in one of the two places. A sample starves when a tap's
+place is empty, or when a tap reads the tail from place 1 and the copy is not
+held. The copy is held only if place 0 held half ``nh - 2`` when the late tap
+reached ``P``. The state word has no room to record this, so after a load the
+copy counts as held only while the current dump is not code-starved. A dump
+that is already code-starved may therefore leave out more samples than its
+window required.
+
+A start whose late tap lies in the tail starts behind. Its window is that of
+a late tap before ``P`` (halves ``nh - 2`` and ``nh - 1``), and bit 188 of the
+state word marks it while the channel waits. The first load that finds both
+halves present copies the tail, empties place 0 and requests half 0, and the
+channel waits on until half 0 is present.
 
 Requests leave as ``REFILL_REQ`` words on the dump link, and refills arrive as
 ``REFILL`` words on the command link. Every load after the first since a
@@ -304,10 +332,13 @@ because the server checks only a half's parity and serves a repeat from its
 running position, which would put every later refill a half ahead. The late
 half therefore leaves first, the first load after a start does not repeat
 the requests, and a second start waits until the first start's requests have
-left the band. A repeat can never find its original still waiting, because a
-request is served within 320 cycles or dropped at its full queue (see `Refill
-demand and service`_), while a channel's loads are 2,560 cycles apart. So the
-server never serves one half twice.
+left the band. A lane's request also waits while its request of the other
+parity has not left, and at a load the late tap's half goes first, so the two
+requests near a short last half reach the server in order. A repeat can never
+find its original still waiting, because a request is served within 320
+cycles or dropped at its full queue (see `Refill demand and service`_), while
+a channel's loads are 2,560 cycles apart. So the server never serves one half
+twice.
 
 A channel whose next half has not arrived when it is needed stops
 integrating, and its next dump is flagged code-starved and counted in
@@ -1078,14 +1109,17 @@ after the first tap read, within the limit of 18.
 Maximum code rate
 ~~~~~~~~~~~~~~~~~
 
-A channel must use at most one new half of its window in a batch. At the
-start of a batch the late tap may be anywhere in the first half, and the early
-tap is up to 2 chips ahead of it (spacing below one chip on each side). The
-early tap must stay inside the second half for the whole batch, so
-``128 x rate + 2 <= 32``, or ``128 x rate <= 30`` chips. The limit is
-0.234 chips a sample, rounded down to 0.23 (``0x3AE1_47AE``), which is 29.4
-chips a batch. A 10.23 Mchip/s code at 51.15 MS/s needs 0.2, so the limit
-leaves 15% for code Doppler.
+A place is requested when the late tap leaves the segment that it held, and
+the early tap first reads it ``32 - 2 x spacing`` chips of the late tap's
+travel later. The tail of the last segment needs no refill, because it is
+copied inside the lane when the late tap reaches ``P`` (see `Code window and
+refills`_). The spacing is below one chip, so the distance is more than 30
+chips. If a batch takes at most 30 chips, ``128 x rate <= 30``, the early tap
+needs a half only in a batch after the one that requested it, by which time
+the refill has arrived (see `Refill demand and service`_). The limit is 0.234
+chips a sample, rounded down to 0.23 (``0x3AE1_47AE``), which is 29.4 chips a
+batch. A 10.23 Mchip/s code at 51.15 MS/s needs 0.2, so the limit leaves 15%
+for code Doppler.
 
 Dump link load
 ~~~~~~~~~~~~~~

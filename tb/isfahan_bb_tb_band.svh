@@ -6,6 +6,16 @@
   localparam int ZERO_ROW = 1023;
   localparam int SHORT_ZERO_PROFILE = 4;
   localparam int RATE_EIGHTH = 32'h2000_0000;
+
+  // codes whose last half has one, two and three chips
+  localparam int TINY_PROFILE = 1;
+  localparam int TINY_ROW = 800;
+  localparam int TINY_LENGTH = 97;
+  localparam int TWO_PROFILE = 2;
+  localparam int TWO_ROW = 801;
+  localparam int THREE_PROFILE = 3;
+  localparam int THREE_ROW = 802;
+  localparam int RATE_0_199 = 32'h3300_0000;
   localparam int MU_SLOW = 15;
   localparam int MU_FAST = 0;
 
@@ -59,6 +69,7 @@
     partition_code[63] = 1'b1;
     write_code(partition_code, SHORT_ROW);
     write_profile(SHORT_PROFILE, memory_profile(SHORT_LENGTH));
+    write_short_last_codes();
     write_profile(SHORT_ZERO_PROFILE, memory_profile(64));
     signal_shape[1] = make_signal(600, 0, 0, 0, 0, 0);
     set_band_config(1, make_config(13'h1FFF, 0, 16 + MU_SLOW, 6));
@@ -168,6 +179,25 @@
       sb.error($sformatf("band %0d channel %0d: %s", band, channel, what));
   endtask
 
+  // chips 0 and 1 differ from chips 64 and 65, which share their window place
+  task automatic write_short_last_codes();
+    int lengths [3] = '{TINY_LENGTH, TINY_LENGTH + 1, TINY_LENGTH + 2};
+    int rows [3] = '{TINY_ROW, TWO_ROW, THREE_ROW};
+    int profiles [3] = '{TINY_PROFILE, TWO_PROFILE, THREE_PROFILE};
+    bit code [];
+    for (int i = 0; i < 3; i++) begin
+      code = new[lengths[i]];
+      foreach (code[k])
+        code[k] = partition_random() >> 31;
+      code[0] = 1'b1;
+      code[1] = 1'b0;
+      code[64] = 1'b0;
+      code[65] = 1'b1;
+      write_code(code, rows[i]);
+      write_profile(profiles[i], memory_profile(lengths[i]));
+    end
+  endtask
+
   // one refill word forced onto a band's command link
   task automatic force_refill(int band, int channel, int generation, int half);
     bit [63:0] word;
@@ -222,6 +252,40 @@
     $display("bench: band %0d counted %0d of 300 unexpected refills", band, count_end - count_start);
     if (count_end - count_start != 300)
       sb.error($sformatf("band %0d: REFILLS_DROPPED rose by %0d for 300 unexpected refills", band, count_end - count_start));
+  endtask
+
+  // short last halves: one chip with the widest spacing, two and three chips
+  // with narrow ones, and many channels on a 22-chip last half, some of them
+  // started in the tail of half 2
+  task automatic short_last_halves(int band);
+    setup_t s;
+    start_spacing = 40;
+    s = partition_setup_at(TINY_PROFILE, TINY_ROW, 60, partition_random(), RATE_0_23, 12'hFFF);
+    queue_start(band, 5, s);
+    s = partition_setup_at(TINY_PROFILE, TINY_ROW, 93, partition_random(), RATE_0_23 - 32'h0040_0000, 12'hFFF);
+    queue_start(band, 6, s);
+    s = partition_setup_at(TWO_PROFILE, TWO_ROW, 40, partition_random(), RATE_0_23, 64);
+    queue_start(band, 7, s);
+    s = partition_setup_at(TWO_PROFILE, TWO_ROW, 80, partition_random(), RATE_0_20, 128);
+    queue_start(band, 8, s);
+    s = partition_setup_at(THREE_PROFILE, THREE_ROW, 20, partition_random(), RATE_0_23, 200);
+    queue_start(band, 9, s);
+    s = partition_setup_at(THREE_PROFILE, THREE_ROW, 70, partition_random(), RATE_0_199, 300);
+    queue_start(band, 10, s);
+    for (int c = 11; c < 48; c++) begin
+      int chip;
+      chip = c < 17 ? 86 + (c - 11) * 2 : int'(partition_random() % SHORT_LENGTH);
+      s = partition_setup_at(SHORT_PROFILE, SHORT_ROW, chip, partition_random(),
+                             RATE_0_199 + int'(partition_random() % (RATE_0_23 - RATE_0_199 + 1)),
+                             int'(partition_random() % 4096));
+      queue_start(band, c, s);
+    end
+    host_idle();
+    for (int c = 5; c < 48; c++)
+      wait_channel_dumps(band, c, 3, 4000, "a short last half channel dumped too seldom");
+    for (int c = 5; c < 48; c++)
+      queue_stop(band, c);
+    host_idle();
   endtask
 
   task automatic partition_sequence();
@@ -320,7 +384,10 @@
     queue_stop(3, 3);
     host_idle();
     wait_cycles(1000);
-    unexpected_refills(1, 20);
+    fork
+      unexpected_refills(1, 20);
+      short_last_halves(2);
+    join
     $display("bench: partition cases done at sample %0d", sb.stream[2].count());
 
     // nothing is left to check in bands 1 and 2

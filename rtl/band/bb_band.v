@@ -175,6 +175,7 @@ module bb_band #(
   wire [175:0]         start_fields;
   wire [8:0]           start_late_half;
   wire [8:0]           start_next_half;
+  wire                 start_behind;
   wire [LANES-1:0]     refill_dropped;
   wire [LANES-1:0]     dump_lost;
   wire [LANES-1:0]     dump_starved;
@@ -221,6 +222,7 @@ module bb_band #(
     .start_fields      (start_fields),
     .start_late_half   (start_late_half),
     .start_next_half   (start_next_half),
+    .start_behind      (start_behind),
     .refill_dropped    (refill_dropped),
     .dump_lost         (dump_lost),
     .dump_starved      (dump_starved),
@@ -289,6 +291,7 @@ module bb_band #(
         .start_fields      (start_fields),
         .start_late_half   (start_late_half),
         .start_next_half   (start_next_half),
+    .start_behind      (start_behind),
         .refill_dropped    (refill_dropped[lane]),
         .request_valid     (lane_request_valid[2 * lane +: 2]),
         .request_data      (lane_request_data[34 * lane +: 34]),

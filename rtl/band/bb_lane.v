@@ -39,6 +39,7 @@ module bb_lane (
   input  wire [175:0] start_fields,
   input  wire [8:0]   start_late_half,
   input  wire [8:0]   start_next_half,
+  input  wire         start_behind,
   output wire         refill_dropped,
 
   output reg  [1:0]   request_valid,
@@ -69,6 +70,7 @@ module bb_lane (
   reg [7:0]  periods;
   reg [1:0]  generation;
   reg        request_again;
+  reg [8:0]  before_last;
 
   always @(posedge load_clock) begin
     carrier_rate <= state_rdata[63:32];
@@ -81,9 +83,28 @@ module bb_lane (
     request_again <= ~state_rdata[255] | state_rdata[187];
   end
 
-  // a started channel holds its phases until it is loaded with both halves
+  // tail of half nh-2, the chips past the short last half's length
+  wire [8:0]  last_half = code_last[13:5];
+  wire [4:0]  last_low = code_last[4:0];
+  wire [31:0] tail_mask;
+
+  genvar bit_index;
+
+  generate
+    for (bit_index = 0; bit_index < 32; bit_index = bit_index + 1) begin : g_tail_mask
+      assign tail_mask[bit_index] = bit_index > last_low;
+    end
+  endgenerate
+
+  always @(posedge clk) begin
+    before_last <= last_half - 9'd1;
+  end
+
+  // a started channel holds its phases until it is loaded with both halves,
+  // and while its window is behind
   reg enable;
   reg holding;
+  reg behind;
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -93,7 +114,7 @@ module bb_lane (
     end else if (load_state) begin
       resident <= 1'b1;
       enable <= state_rdata[186];
-      holding <= state_rdata[255] & ~(state_rdata[190] & state_rdata[189]);
+      holding <= state_rdata[255] & (~(state_rdata[190] & state_rdata[189]) | state_rdata[188]);
     end
   end
 
@@ -207,9 +228,22 @@ module bb_lane (
       period_count <= count_done ? 8'd0 : count_plus;
   end
 
+  // tail flags from the prompt index alone, beside the tap adders
+  wire half_before = index_3[13:5] == before_last;
+  wire half_last = index_3[13:5] == last_half;
+  wire low_zero = index_3[4:0] == 5'd0;
+  wire prompt_tail = half_before & (index_3[4:0] > last_low);
+  wire early_tail = early_carry_3 ? half_before & (index_3[4:0] >= last_low) & ~(&index_3[4:0]) : prompt_tail;
+  wire late_tail = late_borrow_3 ? (prompt_tail & (index_3[4:0] != last_low + 5'd1)) | (half_last & low_zero & (last_low != 5'd31)) : prompt_tail;
+  wire late_in_last = late_borrow_3 ? index_zero_3 | (half_last & ~low_zero) : half_last;
+
   reg [5:0]  early_low_4;
   reg [5:0]  prompt_low_4;
   reg [13:0] late_index_4;
+  reg        early_tail_4;
+  reg        prompt_tail_4;
+  reg        late_tail_4;
+  reg        late_last_4;
   reg        valid_4;
   reg        phase_4;
   reg        first_4;
@@ -219,36 +253,73 @@ module bb_lane (
     early_low_4 <= early_index[5:0];
     prompt_low_4 <= index_3[5:0];
     late_index_4 <= late_index;
+    early_tail_4 <= early_tail;
+    prompt_tail_4 <= prompt_tail;
+    late_tail_4 <= late_tail;
+    late_last_4 <= late_tail | late_in_last;
     valid_4 <= valid_3;
     phase_4 <= phase_3;
     first_4 <= first_3;
     dump_4 <= period_end_3 & count_done;
   end
 
-  // late half tracking and window validity
+  // late segment tracking and window validity. the last segment starts at the
+  // tail of half nh-2, so with a short last half place 0 is freed a full half
+  // before the early tap wraps. a window loaded behind keeps halves nh-2 and
+  // nh-1 until both are present.
   reg  [8:0]  late_half_now;
   reg  [8:0]  late_next_now;
+  reg         last_now;
   reg         tracking;
   reg  [1:0]  window_valid;
   reg  [31:0] window_even;
   reg  [31:0] window_odd;
   reg         crossing_before;
+  reg         tail_good;
   wire [1:0]  promote;
   wire [31:0] promote_chips_even;
   wire [31:0] promote_chips_odd;
 
   wire [63:0] window = {window_odd, window_even};
   wire [8:0]  late_half = late_index_4[13:5];
-  wire [8:0]  late_next = (late_half == code_last[13:5]) ? 9'd0 : late_half + 9'd1;
-  wire        crossing = phase_4 & ~first_4 & (late_half != late_half_now);
-  wire        starved_4 = ~(window_valid[early_low_4[5]] & window_valid[prompt_low_4[5]] & window_valid[late_index_4[5]]);
+  wire [8:0]  late_segment = late_last_4 ? last_half : late_half;
+  wire        update_last = late_last_4 & ~(first_4 & behind);
+  wire [8:0]  segment_new = update_last ? last_half : late_half;
+  wire [8:0]  next_new = update_last ? 9'd0 : late_half + 9'd1;
+  wire        crossing = phase_4 & ~first_4 & (late_segment != late_half_now) & (~behind | (&window_valid));
+  wire        copy_tail = crossing & late_last_4;
+
+  // a tap reads the place of its segment. the taps lie within two chips of
+  // the late tap, so their segments are always the two that the window holds.
+  // the tail copy in place 1 is valid on its own, apart from half nh-1.
+  wire held_last = first_4 ? update_last : last_now;
+  wire early_place = early_low_4[5] | (early_tail_4 & held_last);
+  wire prompt_place = prompt_low_4[5] | (prompt_tail_4 & held_last);
+  wire late_place = late_index_4[5] | (late_tail_4 & held_last);
+
+  wire early_held = (early_tail_4 & held_last) ? tail_good : window_valid[early_place];
+  wire prompt_held = (prompt_tail_4 & held_last) ? tail_good : window_valid[prompt_place];
+  wire late_held = (late_tail_4 & held_last) ? tail_good : window_valid[late_place];
+
+  wire starved_4 = ~(early_held & prompt_held & late_held);
 
   always @(posedge clk) begin
     if (phase_4 & (first_4 | crossing)) begin
-      late_half_now <= late_half;
-      late_next_now <= late_next;
+      late_half_now <= segment_new;
+      late_next_now <= next_new;
+      last_now <= update_last;
     end
     crossing_before <= crossing;
+  end
+
+  always @(posedge clk) begin
+    if (load_state) begin
+      behind <= state_rdata[255] & state_rdata[188];
+      tail_good <= state_rdata[255] | ~state_rdata[187];
+    end else if (copy_tail) begin
+      behind <= 1'b0;
+      tail_good <= window_valid[0];
+    end
   end
 
   always @(posedge clk) begin
@@ -284,7 +355,7 @@ module bb_lane (
 
   clock_gate u_odd_window_gate (
     .clk        (clk),
-    .enable     (load_state | promote[1]),
+    .enable     (load_state | promote[1] | copy_tail),
     .test_enable(scan_en),
     .gated_clk  (odd_window_clock)
   );
@@ -294,7 +365,12 @@ module bb_lane (
   end
 
   always @(posedge odd_window_clock) begin
-    window_odd <= load_state ? state_rdata[254:223] : promote_chips_odd;
+    if (load_state)
+      window_odd <= state_rdata[254:223];
+    else if (copy_tail)
+      window_odd <= (window_odd & ~tail_mask) | (window_even & tail_mask);
+    else
+      window_odd <= promote_chips_odd;
   end
 
   // chip lookup, first level
@@ -313,9 +389,9 @@ module bb_lane (
       prompt_group_5[group] <= window[8 * group + prompt_low_4[2:0]];
       late_group_5[group] <= window[8 * group + late_index_4[2:0]];
     end
-    early_select_5 <= early_low_4[5:3];
-    prompt_select_5 <= prompt_low_4[5:3];
-    late_select_5 <= late_index_4[5:3];
+    early_select_5 <= {early_place, early_low_4[4:3]};
+    prompt_select_5 <= {prompt_place, prompt_low_4[4:3]};
+    late_select_5 <= {late_place, late_index_4[4:3]};
   end
 
   reg       valid_5;
@@ -330,10 +406,10 @@ module bb_lane (
     valid_5 <= valid_4;
     starved_5 <= starved_4;
     dump_5 <= dump_4;
-    half_5 <= late_half;
+    half_5 <= segment_new;
     cross_request_5 <= crossing & active;
-    load_request_now_5 <= phase_4 & first_4 & active & request_again & ~window_valid[late_half[0]];
-    load_request_next_5 <= phase_4 & first_4 & active & request_again & ~window_valid[~late_half[0]];
+    load_request_now_5 <= phase_4 & first_4 & active & request_again & ~window_valid[segment_new[0]];
+    load_request_next_5 <= phase_4 & first_4 & active & request_again & ~window_valid[~segment_new[0]];
   end
 
   // refill requests, one register for each half parity
@@ -342,6 +418,7 @@ module bb_lane (
   wire [1:0] request_set;
   wire [8:0] request_half_new [0:1];
   reg  [16:0] request_entry [0:1];
+  reg  [1:0]  request_waiting;
 
   genvar parity;
 
@@ -350,16 +427,26 @@ module bb_lane (
       wire take_now = load_request_now_5 & (half_5[0] == parity);
       wire take_next = request_next & (next_half[0] == parity);
 
+      // a request leaves after one of the other parity that is still waiting,
+      // because the code server serves a channel's halves only in order
+      wire other_first = (request_valid[1 - parity] & ~request_clear[1 - parity]) | (take_next & load_request_now_5);
+
       assign request_set[parity] = take_now | take_next;
       assign request_half_new[parity] = take_now ? half_5 : next_half;
 
       always @(posedge clk) begin
-        if (!rst_n)
+        if (!rst_n) begin
           request_valid[parity] <= 1'b0;
-        else if (request_set[parity])
+          request_waiting[parity] <= 1'b0;
+        end else if (request_set[parity]) begin
+          request_valid[parity] <= request_valid[parity] | ~other_first;
+          request_waiting[parity] <= ~request_valid[parity] & other_first;
+        end else if (request_waiting[parity] & ~request_valid[1 - parity]) begin
           request_valid[parity] <= 1'b1;
-        else if (request_clear[parity])
+          request_waiting[parity] <= 1'b0;
+        end else if (request_clear[parity]) begin
           request_valid[parity] <= 1'b0;
+        end
         if (request_set[parity])
           request_entry[parity] <= {request_half_new[parity], channel, generation};
       end
@@ -524,8 +611,8 @@ module bb_lane (
   // both of them would put the code server a half ahead of the window.
   always @(posedge clk) begin
     if (load_state) begin
-      starved_flag <= state_rdata[255] ? ~(state_rdata[190] & state_rdata[189]) : state_rdata[187];
-      saturated_flag <= state_rdata[188];
+      starved_flag <= state_rdata[255] ? ~(state_rdata[190] & state_rdata[189]) | state_rdata[188] : state_rdata[187];
+      saturated_flag <= state_rdata[188] & ~state_rdata[255];
     end else if (dump_8) begin
       starved_flag <= 1'b0;
       saturated_flag <= 1'b0;
@@ -576,12 +663,14 @@ module bb_lane (
   reg [1:0]   pending_generation;
   reg [8:0]   pending_late_half;
   reg [8:0]   pending_next_half;
+  reg         pending_behind;
 
   always @(posedge start_clock) begin
     pending_fields <= start_fields;
     pending_generation <= command_generation;
     pending_late_half <= start_late_half;
     pending_next_half <= start_next_half;
+    pending_behind <= start_behind;
   end
 
   wire [1:0] generation_now = pending_start ? pending_generation : generation;
@@ -637,7 +726,7 @@ module bb_lane (
   assign promote[0] = promote_allowed & pending_refill[0] & ~window_valid[0] & expected_now_even;
   assign promote[1] = promote_allowed & pending_refill[1] & ~window_valid[1] & expected_now_odd;
   assign promote_chips_even = pending_chips_even;
-  assign promote_chips_odd = pending_chips_odd;
+  assign promote_chips_odd = (pending_half_odd == last_half) ? (window_odd & tail_mask) | (pending_chips_odd & ~tail_mask) : pending_chips_odd;
 
   always @(posedge clk) begin
     if (!rst_n | swap_done) begin
@@ -689,10 +778,12 @@ module bb_lane (
   wire [1:0]   store_generation = pending_start ? pending_generation : generation;
   wire         store_enable = (pending_start | enable) & ~pending_stop;
   wire         store_starved = ~pending_start & starved_flag;
-  wire         store_saturated = ~pending_start & saturated_flag;
+  wire         store_saturated = pending_start ? pending_behind : saturated_flag | behind;
   wire [1:0]   store_valid = base_valid | accept;
   wire [31:0]  store_window_even = accept[0] ? pending_chips_even : (pending_start ? 32'd0 : window_even);
-  wire [31:0]  store_window_odd = accept[1] ? pending_chips_odd : (pending_start ? 32'd0 : window_odd);
+  wire [31:0]  odd_kept = pending_start ? 32'd0 : window_odd;
+  wire [31:0]  odd_refill = (~pending_start & (pending_half_odd == last_half)) ? (odd_kept & tail_mask) | (pending_chips_odd & ~tail_mask) : pending_chips_odd;
+  wire [31:0]  store_window_odd = accept[1] ? odd_refill : odd_kept;
 
   assign store_state = {pending_start | holding, store_window_odd, store_window_even, store_valid, store_saturated, store_starved, store_enable, store_generation, store_count, store_fields};
   assign store_acc_low = pending_start ? 64'd0 : {1'b0, accumulator[2], accumulator[1], accumulator[0]};

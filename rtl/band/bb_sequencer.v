@@ -40,6 +40,7 @@ module bb_sequencer #(
   output wire [175:0]          start_fields,
   output wire [8:0]            start_late_half,
   output wire [8:0]            start_next_half,
+  output reg                   start_behind,
   input  wire [LANES-1:0]      refill_dropped,
   input  wire [LANES-1:0]      dump_lost,
   input  wire [LANES-1:0]      dump_starved,
@@ -280,10 +281,12 @@ module bb_sequencer #(
   reg [13:0] start_last;
   reg [8:0]  start_half;
 
+  // a late tap in the tail of half nh-2 starts behind, on halves nh-2 and nh-1
   always @(posedge clk) begin
     if (begin_command) begin
       start_last <= length_last;
       start_half <= start_late_index[13:5];
+      start_behind <= (start_late_index[13:5] + 9'd1 == length_last[13:5]) & (start_late_index[4:0] > length_last[4:0]);
     end
   end
 
@@ -300,15 +303,25 @@ module bb_sequencer #(
   wire        stored_borrow = stored_top < stored_spacing;
   wire [13:0] stored_late_index = stored_borrow ? ((stored_index == 14'd0) ? stored_last : stored_index - 14'd1) : stored_index;
 
+  // whether the late tap is in the tail of half nh-2, beside its own borrow
+  wire stored_before = stored_index[13:5] + 9'd1 == stored_last[13:5];
+  wire stored_in_last = stored_index[13:5] == stored_last[13:5];
+  wire stored_low_zero = stored_index[4:0] == 5'd0;
+  wire stored_at_tail = stored_before & (stored_index[4:0] > stored_last[4:0]);
+  wire stored_tail = stored_borrow ? (stored_at_tail & (stored_index[4:0] != stored_last[4:0] + 5'd1)) | (stored_in_last & stored_low_zero & (stored_last[4:0] != 5'd31)) : stored_at_tail;
+  wire stored_behind = state_rdata[255] & state_rdata[188];
+
   reg [8:0] modify_half;
   reg [8:0] modify_last;
+  reg [4:0] modify_low;
   reg       modify_match;
   reg [1:0] modify_valid;
 
   always @(posedge clk) begin
     if (executor == MODIFY_DATA) begin
-      modify_half <= stored_late_index[13:5];
+      modify_half <= (stored_tail & ~stored_behind) ? stored_last[13:5] : stored_late_index[13:5];
       modify_last <= stored_last[13:5];
+      modify_low <= stored_last[4:0];
       modify_match <= state_rdata[185:184] == command_generation;
       modify_valid <= state_rdata[190:189];
     end
@@ -324,6 +337,19 @@ module bb_sequencer #(
   wire       modify_drop = is_refill & ~modify_accept & ~modify_repeat;
   wire       modify_store = (executor == MODIFY_WRITE) & (modify_accept | is_stop);
 
+  // the last half keeps the tail of half nh-2 above its own chips
+  wire [31:0] tail_mask;
+
+  genvar bit_index;
+
+  generate
+    for (bit_index = 0; bit_index < 32; bit_index = bit_index + 1) begin : g_tail_mask
+      assign tail_mask[bit_index] = (refill_half == modify_last) & (bit_index > modify_low);
+    end
+  endgenerate
+
+  wire [31:0] odd_refill = (state_rdata[254:223] & tail_mask) | (refill_chips & ~tail_mask);
+
   wire [255:0] modified_word;
 
   assign modified_word[185:0] = state_rdata[185:0];
@@ -332,7 +358,7 @@ module bb_sequencer #(
   assign modified_word[189] = state_rdata[189] | (modify_accept & ~refill_half[0]);
   assign modified_word[190] = state_rdata[190] | (modify_accept & refill_half[0]);
   assign modified_word[222:191] = (modify_accept & ~refill_half[0]) ? refill_chips : state_rdata[222:191];
-  assign modified_word[254:223] = (modify_accept & refill_half[0]) ? refill_chips : state_rdata[254:223];
+  assign modified_word[254:223] = (modify_accept & refill_half[0]) ? odd_refill : state_rdata[254:223];
   assign modified_word[255] = state_rdata[255];
 
   always @(posedge clk) begin
@@ -405,7 +431,7 @@ module bb_sequencer #(
     state_address_next = command_channel;
     state_write_next = 1'b0;
     state_read_next = 1'b0;
-    state_wdata_next = {1'b1, 68'd0, 1'b1, command_generation, 8'd0, start_fields};
+    state_wdata_next = {1'b1, 66'd0, start_behind, 1'b0, 1'b1, command_generation, 8'd0, start_fields};
     if (mode == SWEEP) begin
       state_address_next = sweep_address;
       state_write_next = 1'b1;
