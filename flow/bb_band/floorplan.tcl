@@ -9,9 +9,10 @@ check_timing_setup
 check_vt_share $slvt_limit
 
 # outline
-# the core holds the netlist's cells and the macros at 52% utilization and
-# 1.5:1. registers count at the size of their scan twins, which replace them
-# in the next step, so that utilization holds after the swap.
+# the core is frozen with the RTL at 140.994 x 95.04 um, which held the
+# netlist's cells and the macros at 52% utilization and 1.5:1 when it was
+# frozen. registers count at the size of their scan twins, which replace them
+# in the next step, so that the utilization printed here holds after the swap.
 set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -36,11 +37,11 @@ foreach inst [$block getInsts] {
 
 set site_width 0.054
 set row_height 0.27
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_height [expr {2 * $row_height * ceil(sqrt($core_area / $aspect_ratio) / (2 * $row_height))}]
-set core_width [expr {$site_width * ceil($core_area / $core_height / $site_width)}]
-puts [format "outline: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um" \
-  $cell_area $macro_area $core_width $core_height]
+set core_width [expr {$site_width * $frozen_core_sites}]
+set core_height [expr {$row_height * $frozen_core_rows}]
+puts [format "outline: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um, utilization %.1f%%" \
+  $cell_area $macro_area $core_width $core_height \
+  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
