@@ -298,7 +298,8 @@ Types 0x8 to 0xB as on ``host_in``, and:
    * - 0xC
      - ``REFILL``
      - 0
-     - band, channel, generation, ``[40:32]`` half, ``[31:0]`` chips
+     - band, channel, generation, ``[43:41]`` run tag, ``[40:32]`` half,
+       ``[31:0]`` chips
 
 A ``REFILL`` is one word. It is sent only between other packets, so it waits
 for the rest of at most one band packet (4 words), and for ``cmd_ready``,
@@ -326,7 +327,7 @@ Dump link (band to top)
    * - 0xE
      - ``REFILL_REQ``
      - 0
-     - channel, generation, ``[8:0]`` half
+     - channel, generation, ``[43:41]`` run tag, ``[8:0]`` half
 
 A ``REFILL_REQ`` is one word, sent only between other packets. The top takes
 it off the link to the code server and fills in the band field of every other
@@ -381,7 +382,10 @@ rate) must be at least 128 samples. Every GNSS code that the receiver tracks
 meets these rules.
 
 The channel's LFSR word must be written before its ``CHAN_START``, because
-the code server reads it for every request and its store is not reset.
+the code server reads it for every request and its store is not reset. For
+the dual and single kinds it must be written before every ``CHAN_START`` of
+the channel, because the word holds the code's running position and serves
+only the start that follows it (see `Run tags`_).
 
 A ``CHAN_START`` enables the channel, sets its phases, clears its accumulators,
 period count and flags, empties its code window, and at once requests the two
@@ -395,6 +399,26 @@ the lane's pending register. Channel commands are taken in slot cycles 0 to
 124 and while the sequencer waits for a batch, and otherwise wait with
 ``cmd_ready`` low. Commands for channels at or above 16 x ``LANES`` are
 ignored.
+
+Run tags
+~~~~~~~~
+
+Each channel has a 3-bit run tag that counts its starts. The band counts each
+``CHAN_START`` that it takes and the top each one that it forwards, so both
+sides agree without help from the host, and a core reset clears both. Every
+``REFILL_REQ`` carries the tag of the run that made it, and the ``REFILL``
+that answers it carries the same tag back. An ``LFSR_WRITE`` gives its word
+the tag of the channel's next start. A request or refill of an earlier run is
+therefore dropped wherever it still waits (see `Serving order`_ and `Where
+requests meet`_), whatever generations the host gives its starts. The server
+does not check the tag of a memory code's word, which holds no position, so
+a memory code can be restarted without a new ``LFSR_WRITE``.
+
+A tag value comes back after eight starts. At most six ``CHAN_START`` packets
+of one channel may be taken on ``host_in`` in any 2,560 cycles, which keeps
+every request and refill of a run out of the way of the run eight starts
+later and of that run's ``LFSR_WRITE`` (see Refill demand and service in
+:doc:`specification`).
 
 Dump words
 ~~~~~~~~~~
@@ -436,6 +460,9 @@ and a chip of 0 is +1.
 LFSR word
 ~~~~~~~~~
 
+The top replaces bits ``[63:60]`` of the host's word with zero and the run
+tag.
+
 .. list-table::
    :header-rows: 1
 
@@ -460,6 +487,9 @@ LFSR word
    * - ``[15:6]``
      - base row
      - memory
+   * - ``[62:60]``
+     - run tag of the channel's next start, filled in by the top
+     - every
 
 Code profiles
 ~~~~~~~~~~~~~
@@ -527,12 +557,13 @@ Serving order
 Requests from each band wait in a queue of eight. The server takes the four
 queues round-robin and starts a refill at most every 8 cycles. A request that
 finds its queue full is dropped. A request whose generation differs from the
-LFSR word's is dropped, and for the dual and single kinds so is one whose
-half parity differs from the word's, which makes a repeated request harmless
-as long as it reaches the server before the request for the channel's
-following half. Every drop is counted in ``CODE_DROPPED``. For the dual and
-single kinds a served refill writes back the registers and inverts the parity
-bit. A repeat served after the following half's request would return the chips
+LFSR word's is dropped, and for the dual and single kinds so is one whose run
+tag or half parity differs from the word's. The tag keeps a request of an
+earlier run off a later run's word. The parity makes a repeated request
+harmless as long as it reaches the server before the request for the
+channel's following half. Every drop is counted in ``CODE_DROPPED``. For the
+dual and single kinds a served refill writes back the registers and inverts
+the parity bit. A repeat served after the following half's request would return the chips
 of the half two further on, and every later refill of the channel would keep
 that offset. The bound on the wait of a request, in Refill demand and service
 in :doc:`specification`, keeps repeats ahead of it.
@@ -540,8 +571,8 @@ in :doc:`specification`, keeps repeats ahead of it.
 An ``LFSR_WRITE`` is applied between refills. If it lands between a refill's
 read of the same word and that refill's write-back, the host's word is kept
 and the write-back is cancelled; the refill is still sent, with the old
-generation. A ``CODE_WRITE`` and a refill that reads the same row may be
-served in either order.
+generation and run tag. A ``CODE_WRITE`` and a refill that reads the same row
+may be served in either order.
 
 Host-visible registers
 ----------------------
@@ -697,8 +728,9 @@ Where requests meet
      - applied by read-modify-write of the macro words before any later load
        of that channel; loads and stores of the swap window go first
    * - same
-     - a refill whose generation differs from the channel's, or whose half is
-       not one that the window expects, or whose slot already holds it
+     - a refill whose generation or run tag differs from the channel's, or
+       whose half is not one that the window expects, or whose slot already
+       holds it
      - dropped, and counted in ``REFILLS_DROPPED`` unless it was a duplicate
    * - history ring (256x32, one port)
      - a lane read and the writer's word in the same cycle

@@ -215,6 +215,15 @@ The command receiver drops a ``CHAN_START``, ``CHAN_STOP`` or ``REFILL`` for
 a channel at or above 16 x ``LANES`` (48), so channels 48 to 63 are never
 enabled and request nothing.
 
+The sequencer keeps a 3-bit run tag for each channel, which counts the
+``CHAN_START`` packets that it takes (see Run tags in :doc:`interface`). The
+tags are 144 flops beside the state macro, because the state word has no spare
+bit. A start's two requests carry the new tag. A lane loads the tag with the
+channel and puts it on its requests. It keeps that tag while a start for the
+channel waits in its pending register, because until the store the lane still
+runs the earlier run. A ``REFILL`` is accepted only with the channel's current
+tag, in the lane and in the read-modify-write alike.
+
 State word
 ~~~~~~~~~~
 
@@ -290,8 +299,8 @@ which is why :doc:`interface` requires an even number.
        merged into the store
    * - ``REFILL`` for a channel that is not resident
      - read-modify-write of the state word before the channel's next load
-   * - ``REFILL`` of another generation, for a half that the window does not
-       expect, or for a half already held
+   * - ``REFILL`` of another generation or run, for a half that the window
+       does not expect, or for a half already held
      - dropped, and counted in ``REFILLS_DROPPED`` unless it was a duplicate
 
 Requests leave as ``REFILL_REQ`` words on the dump link, and refills arrive as
@@ -379,8 +388,9 @@ cycle through 32 chips by the channel's profile and writes the word back. A
 refill of a memory code (Galileo E1 and E6, or any other that the host loads)
 reads one row of the code memory, which is the four 256x128 macros addressed
 together as one store of 1,024 rows of 128 bits. Any band can use any row.
-The eight profiles, the generation and parity checks and the order of
-``LFSR_WRITE`` against a refill are specified in :doc:`interface`.
+Each refill carries the run tag of its request. The eight profiles, the
+generation, run tag and parity checks and the order of ``LFSR_WRITE`` against
+a refill are specified in :doc:`interface`.
 
 The server reads the LFSR word of every request, and the LFSR store is not
 reset. A channel's LFSR word must therefore be written before its start, so
@@ -404,6 +414,13 @@ The longest band packet (``CHAN_START``) has four words. Host words behind a
 waiting band packet also wait, for example while the band holds ``cmd_ready``
 low in its swap window or its reset sweep, and ``host_in_ready`` falls once
 the queue is full.
+
+The decoder counts the ``CHAN_START`` packets that it forwards in a 3-bit
+count for each of the 192 channels, as the bands count the starts that they
+take, and puts the count of the channel's next start in bits ``[62:60]`` of
+every LFSR word that it passes to the code server. The count is written a
+cycle after the start's header leaves, which keeps it off the path from
+``cmd_ready``.
 
 One read (``TOP_READ`` or ``BAND_READ``) is outstanding at a time, which keeps
 the responses in read order. A read waits at the head of the queue while
@@ -1060,7 +1077,20 @@ a slot comes back when its refill is put on the command link, at most about
 8 x 40 = 320 cycles of its request and reaches its band about 50 cycles
 later. This is far inside the 2,560 cycles between two loads of a channel,
 on which the window rules of `Code window and refills`_ rely. The wait is not
-seen at the ports. ``+test=refills`` starts every channel at once, checks
+seen at the ports.
+
+The run tags bound how soon a channel may be restarted. A request or refill of
+a run is gone at most about 930 cycles after the host's next ``CHAN_START``
+of the channel. The start waits up to about 350 cycles behind at most two band
+packets in the decoder, each held by a swap window (35 cycles) or by a start
+whose requests are still leaving its band (70 cycles). The lane runs the
+earlier run for up to 136 more cycles, and a request that it makes then waits
+up to about 70 cycles on the dump link, 320 in the server's queue and 50 on
+the way back. A tag value returns eight starts later, and the first to carry
+it is that start's ``LFSR_WRITE``, which the host sends after the seventh
+start. At most six starts in any 2,560 cycles, the rule in :doc:`interface`,
+put the seventh start at least 2,560 cycles after the first, nearly three
+times the life of a request. ``+test=refills`` starts every channel at once, checks
 every dump against the model and reports ``CODE_SERVED`` and
 ``CODE_DROPPED``.
 

@@ -175,11 +175,13 @@ module bb_band #(
   wire [175:0]         start_fields;
   wire [8:0]           start_late_half;
   wire [8:0]           start_next_half;
+  wire                 refill_current;
+  wire [2:0]           load_tag;
   wire [LANES-1:0]     refill_dropped;
   wire [LANES-1:0]     dump_lost;
   wire [LANES-1:0]     dump_starved;
   wire [1:0]           start_request_valid;
-  wire [33:0]          start_request_data;
+  wire [39:0]          start_request_data;
   wire [1:0]           start_request_clear;
 
   bb_sequencer #(
@@ -221,6 +223,8 @@ module bb_band #(
     .start_fields      (start_fields),
     .start_late_half   (start_late_half),
     .start_next_half   (start_next_half),
+    .refill_current    (refill_current),
+    .load_tag          (load_tag),
     .refill_dropped    (refill_dropped),
     .dump_lost         (dump_lost),
     .dump_starved      (dump_starved),
@@ -245,7 +249,7 @@ module bb_band #(
   wire [LANES*184-1:0] dump_fields;
   wire [LANES-1:0]     dump_clear;
   wire [LANES*2-1:0]   lane_request_valid;
-  wire [LANES*34-1:0]  lane_request_data;
+  wire [LANES*40-1:0]  lane_request_data;
   wire [LANES*2-1:0]   lane_request_clear;
 
   genvar lane;
@@ -268,6 +272,7 @@ module bb_band #(
         .epoch_count       (epoch_count),
         .load_state        (load_state[lane]),
         .load_channel      (load_channel[6 * lane +: 6]),
+        .load_tag          (load_tag),
         .state_rdata       (state_rdata),
         .load_acc_low      (load_acc_low[lane]),
         .load_acc_high     (load_acc_high[lane]),
@@ -289,9 +294,10 @@ module bb_band #(
         .start_fields      (start_fields),
         .start_late_half   (start_late_half),
         .start_next_half   (start_next_half),
+        .refill_current    (refill_current),
         .refill_dropped    (refill_dropped[lane]),
         .request_valid     (lane_request_valid[2 * lane +: 2]),
-        .request_data      (lane_request_data[34 * lane +: 34]),
+        .request_data      (lane_request_data[40 * lane +: 40]),
         .request_clear     (lane_request_clear[2 * lane +: 2]),
         .dump_full         (dump_full[lane]),
         .dump_fields       (dump_fields[184 * lane +: 184]),

@@ -19,7 +19,7 @@ module bb_dump_link #(
   output wire                     response_clear,
 
   input  wire [2*LANES+1:0]       request_valid,
-  input  wire [(2*LANES+2)*17-1:0] request_data,
+  input  wire [(2*LANES+2)*20-1:0] request_data,
   output wire [2*LANES+1:0]       request_clear
 );
 
@@ -88,7 +88,7 @@ module bb_dump_link #(
 
   // selected dump
   reg [183:0] dump_selected;
-  reg [16:0]  request_selected;
+  reg [19:0]  request_selected;
 
   integer source;
 
@@ -96,9 +96,9 @@ module bb_dump_link #(
     dump_selected = 184'd0;
     for (source = 0; source < LANES; source = source + 1)
       dump_selected = dump_selected | (grant[source] ? dump_fields[184 * source +: 184] : 184'd0);
-    request_selected = 17'd0;
+    request_selected = 20'd0;
     for (source = 0; source < REQUESTS; source = source + 1)
-      request_selected = request_selected | (grant[LANES + 1 + source] ? request_data[17 * source +: 17] : 17'd0);
+      request_selected = request_selected | (grant[LANES + 1 + source] ? request_data[20 * source +: 20] : 20'd0);
   end
 
   wire [5:0]  dump_channel = dump_selected[183:178];
@@ -120,7 +120,7 @@ module bb_dump_link #(
   end
 
   wire [63:0] response_word = (word_index == 2'd0) ? response_header : response_value;
-  wire [63:0] request_word = {4'hE, 4'h0, 2'b00, request_selected[7:2], request_selected[1:0], 37'd0, request_selected[16:8]};
+  wire [63:0] request_word = {4'hE, 4'h0, 2'b00, request_selected[7:2], request_selected[1:0], 2'd0, request_selected[19:17], 32'd0, request_selected[16:8]};
 
   wire grant_dump = |grant[LANES-1:0];
   wire grant_response = grant[LANES];

@@ -16,6 +16,7 @@ module bb_lane (
 
   input  wire         load_state,
   input  wire [5:0]   load_channel,
+  input  wire [2:0]   load_tag,
   input  wire [255:0] state_rdata,
   input  wire         load_acc_low,
   input  wire         load_acc_high,
@@ -39,10 +40,11 @@ module bb_lane (
   input  wire [175:0] start_fields,
   input  wire [8:0]   start_late_half,
   input  wire [8:0]   start_next_half,
+  input  wire         refill_current,
   output wire         refill_dropped,
 
   output reg  [1:0]   request_valid,
-  output wire [33:0]  request_data,
+  output wire [39:0]  request_data,
   input  wire [1:0]   request_clear,
 
   output reg          dump_full,
@@ -68,6 +70,7 @@ module bb_lane (
   reg [11:0] spacing;
   reg [7:0]  periods;
   reg [1:0]  generation;
+  reg [2:0]  tag;
   reg        request_again;
 
   always @(posedge load_clock) begin
@@ -77,6 +80,7 @@ module bb_lane (
     spacing <= state_rdata[167:156];
     periods <= state_rdata[175:168];
     generation <= state_rdata[185:184];
+    tag <= load_tag;
     channel <= load_channel;
     request_again <= ~state_rdata[255] | state_rdata[187];
   end
@@ -341,7 +345,7 @@ module bb_lane (
   wire       request_next = cross_request_5 | load_request_next_5;
   wire [1:0] request_set;
   wire [8:0] request_half_new [0:1];
-  reg  [16:0] request_entry [0:1];
+  reg  [19:0] request_entry [0:1];
 
   genvar parity;
 
@@ -361,7 +365,7 @@ module bb_lane (
         else if (request_clear[parity])
           request_valid[parity] <= 1'b0;
         if (request_set[parity])
-          request_entry[parity] <= {request_half_new[parity], channel, generation};
+          request_entry[parity] <= {tag, request_half_new[parity], channel, generation};
       end
     end
   endgenerate
@@ -594,7 +598,7 @@ module bb_lane (
 
   wire       refill_parity = refill_half[0];
   wire [8:0] pending_half_same = refill_parity ? pending_half_odd : pending_half_even;
-  wire       refill_match = command_generation == generation_now;
+  wire       refill_match = (command_generation == generation_now) & refill_current;
   wire       refill_repeat = pending_refill[refill_parity] & (pending_half_same == refill_half);
   wire       refill_replace = pending_refill[refill_parity] & ~refill_repeat;
   wire       refill_keep = refill_write & refill_match & ~refill_repeat;

@@ -40,6 +40,8 @@ module bb_sequencer #(
   output wire [175:0]          start_fields,
   output wire [8:0]            start_late_half,
   output wire [8:0]            start_next_half,
+  output reg                   refill_current,
+  output reg  [2:0]            load_tag,
   input  wire [LANES-1:0]      refill_dropped,
   input  wire [LANES-1:0]      dump_lost,
   input  wire [LANES-1:0]      dump_starved,
@@ -53,7 +55,7 @@ module bb_sequencer #(
   output wire                  command_taken,
 
   output reg  [1:0]            request_valid,
-  output wire [33:0]           request_data,
+  output wire [39:0]           request_data,
   input  wire [1:0]            request_clear,
 
   output wire                  sweeping,
@@ -200,6 +202,7 @@ module bb_sequencer #(
   reg [LANES-1:0] acc_read_high;
 
   genvar lane;
+  genvar channel;
 
   generate
     for (lane = 0; lane < LANES; lane = lane + 1) begin : g_swap
@@ -309,9 +312,46 @@ module bb_sequencer #(
     if (executor == MODIFY_DATA) begin
       modify_half <= stored_late_index[13:5];
       modify_last <= stored_last[13:5];
-      modify_match <= state_rdata[185:184] == command_generation;
+      modify_match <= (state_rdata[185:184] == command_generation) & refill_current;
       modify_valid <= state_rdata[190:189];
     end
+  end
+
+  // run tags, one count of starts taken for each channel
+  wire [191:0] run_tags;
+  wire [2:0]   command_tag = run_tags[3 * command_channel +: 3];
+  wire [2:0]   command_tag_next = command_tag + 3'd1;
+
+  generate
+    for (channel = 0; channel < 64; channel = channel + 1) begin : g_run_tag
+      if (channel < 16 * LANES) begin : g_kept
+        wire      tag_clock;
+        reg [2:0] tag;
+
+        clock_gate u_tag_gate (
+          .clk        (clk),
+          .enable     (~rst_n | (begin_command & is_start & (command_channel == channel))),
+          .test_enable(scan_en),
+          .gated_clk  (tag_clock)
+        );
+
+        always @(posedge tag_clock) begin
+          if (!rst_n)
+            tag <= 3'd0;
+          else
+            tag <= command_tag_next;
+        end
+
+        assign run_tags[3 * channel +: 3] = tag;
+      end else begin : g_absent
+        assign run_tags[3 * channel +: 3] = 3'd0;
+      end
+    end
+  endgenerate
+
+  // a refill of an earlier run of the channel is dropped like one of another generation
+  always @(posedge clk) begin
+    refill_current <= command_low[43:41] == command_tag;
   end
 
   wire [8:0] refill_half = command_low[40:32];
@@ -376,7 +416,7 @@ module bb_sequencer #(
   // refill requests of a start. the late half goes in entry 0, which the dump
   // link sends first when both rise together, because the code server serves
   // halves in order and drops one that arrives ahead of its turn.
-  reg [16:0] request_entry [0:1];
+  reg [19:0] request_entry [0:1];
 
   always @(posedge clk) begin
     if (!rst_n)
@@ -386,8 +426,8 @@ module bb_sequencer #(
     else
       request_valid <= request_valid & ~request_clear;
     if (executor == START_ACT) begin
-      request_entry[0] <= {start_half, command_channel, command_generation};
-      request_entry[1] <= {start_next_half, command_channel, command_generation};
+      request_entry[0] <= {command_tag, start_half, command_channel, command_generation};
+      request_entry[1] <= {command_tag, start_next_half, command_channel, command_generation};
     end
   end
 
@@ -445,6 +485,16 @@ module bb_sequencer #(
     .wdata  (state_wdata_next),
     .rdata  (state_rdata)
   );
+
+  // tag of each channel that a lane loads, alongside the state read
+  reg [5:0] tag_address;
+  reg [2:0] tag_read;
+
+  always @(posedge clk) begin
+    tag_address <= state_address_next;
+    tag_read <= run_tags[3 * tag_address +: 3];
+    load_tag <= tag_read;
+  end
 
   // accumulator macro port, words 2c and 2c+1
   reg  [6:0]  acc_address_next;

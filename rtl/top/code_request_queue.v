@@ -3,9 +3,9 @@ module code_request_queue (
   input  wire        reset,
   input  wire        scan_en,
   input  wire        push,
-  input  wire [16:0] push_data,
+  input  wire [19:0] push_data,
   input  wire        pop,
-  output wire [16:0] head,
+  output wire [19:0] head,
   output wire        empty,
   output wire        overflow
 );
@@ -20,13 +20,13 @@ module code_request_queue (
   assign overflow = push & full;
 
   // entries
-  wire [8*17-1:0] entries;
+  wire [8*20-1:0] entries;
 
   genvar i;
   generate
     for (i = 0; i < 8; i = i + 1) begin : entry
       wire       entry_clk;
-      reg [16:0] word;
+      reg [19:0] word;
 
       clock_gate u_gate (
         .clk        (clk_core),
@@ -38,11 +38,11 @@ module code_request_queue (
       always @(posedge entry_clk)
         word <= push_data;
 
-      assign entries[i*17 +: 17] = word;
+      assign entries[i*20 +: 20] = word;
     end
   endgenerate
 
-  assign head = entries[read_slot*17 +: 17];
+  assign head = entries[read_slot*20 +: 20];
 
   always @(posedge clk_core) begin
     if (reset) begin

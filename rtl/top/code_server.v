@@ -3,7 +3,7 @@ module code_server (
   input  wire            reset,
   input  wire            scan_en,
   input  wire [3:0]      request_valid,
-  input  wire [4*17-1:0] request,
+  input  wire [4*20-1:0] request,
   output reg             refill_valid,
   output reg  [63:0]     refill_word,
   input  wire [3:0]      refill_sent,
@@ -124,7 +124,7 @@ module code_server (
   end
 
   // request queues
-  wire [4*17-1:0] queue_head;
+  wire [4*20-1:0] queue_head;
   wire [3:0]      queue_empty;
   wire [3:0]      queue_overflow;
   wire [3:0]      queue_pop;
@@ -136,9 +136,9 @@ module code_server (
         .reset    (reset_q),
         .scan_en  (scan_en),
         .push     (request_valid[i]),
-        .push_data(request[i*17 +: 17]),
+        .push_data(request[i*20 +: 20]),
         .pop      (queue_pop[i]),
-        .head     (queue_head[i*17 +: 17]),
+        .head     (queue_head[i*20 +: 20]),
         .empty    (queue_empty[i]),
         .overflow (queue_overflow[i])
       );
@@ -165,7 +165,7 @@ module code_server (
       // a request for the channel still in flight waits for its write-back
       for (band = 0; band < 4; band = band + 1)
         eligible[band] <= (phase == 3'd7) & ~queue_empty[band] & (credit[band] != 2'd0) &
-                          ~(last_valid & (last_address == {band[1:0], queue_head[band*17 + 11 +: 6]}));
+                          ~(last_valid & (last_address == {band[1:0], queue_head[band*20 + 11 +: 6]}));
       for (band = 0; band < 4; band = band + 1)
         credit[band] <= credit[band] - {1'b0, queue_pop[band]} + {1'b0, refill_sent[band]} +
                         {1'b0, check_drop & (check_band == band[1:0])};
@@ -189,7 +189,7 @@ module code_server (
   end
 
   wire        start = (phase == 3'd0) & chosen_valid;
-  wire [16:0] chosen_request = queue_head[chosen*17 +: 17];
+  wire [19:0] chosen_request = queue_head[chosen*20 +: 20];
 
   generate
     for (i = 0; i < 4; i = i + 1) begin : pop_line
@@ -202,6 +202,7 @@ module code_server (
   reg [1:0] r_band;
   reg [5:0] r_channel;
   reg [1:0] r_generation;
+  reg [2:0] r_tag;
   reg [8:0] r_half;
   reg       r_context;
   reg       next_context;
@@ -227,6 +228,7 @@ module code_server (
       r_band <= chosen;
       r_channel <= chosen_request[16:11];
       r_generation <= chosen_request[10:9];
+      r_tag <= chosen_request[19:17];
       r_half <= chosen_request[8:0];
       r_context <= next_context;
       last_address <= {chosen, chosen_request[16:11]};
@@ -271,12 +273,14 @@ module code_server (
   wire        check = (phase == 3'd3) & r_valid;
   wire        generation_match = store_rdata[1:0] == r_generation;
   wire        parity_match = word_kind[1] | (store_rdata[2] == r_half[0]);
-  wire        keep = generation_match & parity_match;
+  wire        tag_match = word_kind[1] | (store_rdata[62:60] == r_tag);
+  wire        keep = generation_match & parity_match & tag_match;
 
   reg         c_valid;
   reg  [1:0]  c_band;
   reg  [5:0]  c_channel;
   reg  [1:0]  c_generation;
+  reg  [2:0]  c_tag;
   reg  [8:0]  c_half;
   reg         c_context;
 
@@ -294,6 +298,7 @@ module code_server (
     c_band <= r_band;
     c_channel <= r_channel;
     c_generation <= r_generation;
+    c_tag <= r_tag;
     c_half <= r_half;
     c_context <= r_context;
   end
@@ -402,6 +407,7 @@ module code_server (
   reg  [1:0]  s_band;
   reg  [5:0]  s_channel;
   reg  [1:0]  s_generation;
+  reg  [2:0]  s_tag;
   reg  [8:0]  s_half;
   reg         s_context;
 
@@ -441,6 +447,7 @@ module code_server (
     s_band <= c_band;
     s_channel <= c_channel;
     s_generation <= c_generation;
+    s_tag <= c_tag;
     s_half <= c_half;
     s_context <= c_context;
   end
@@ -638,6 +645,7 @@ module code_server (
   reg  [1:0]  f_band;
   reg  [5:0]  f_channel;
   reg  [1:0]  f_generation;
+  reg  [2:0]  f_tag;
   reg  [8:0]  f_half;
   reg         f_context;
 
@@ -662,6 +670,7 @@ module code_server (
     f_band <= s_band;
     f_channel <= s_channel;
     f_generation <= s_generation;
+    f_tag <= s_tag;
     f_half <= s_half;
     f_context <= s_context;
   end
@@ -688,7 +697,7 @@ module code_server (
   );
 
   always @(posedge w_clk)
-    refill_word <= {4'hC, 4'h0, f_band, f_channel, f_generation, 5'd0, f_half, refill_chips};
+    refill_word <= {4'hC, 4'h0, f_band, f_channel, f_generation, 2'd0, f_tag, f_half, refill_chips};
 
   // write-back at phase 6, from stage f which holds until the next phase 4
   assign write_back_address = {f_band, f_channel};

@@ -1,4 +1,6 @@
-module config_decoder (
+module config_decoder #(
+  parameter LANES = 3
+) (
   input  wire            clk_core,
   input  wire            reset,
   input  wire            reset_request,
@@ -273,6 +275,59 @@ module config_decoder (
     end
   end
 
+  // starts forwarded to each channel, counted as its band counts them. a count is written a
+  // cycle late, off the cmd_ready path, and the next header that reads it comes at least
+  // four cycles later, behind the start's payload.
+  wire [7:0]   count_address = head_band_packet ? head[55:48] : head[7:0];
+  wire [767:0] start_counts;
+  wire [2:0]   count_next = start_counts[3 * count_address +: 3] + 3'd1;
+  reg          count_write;
+  reg  [7:0]   count_write_address;
+  reg  [2:0]   count_write_value;
+  reg  [2:0]   lfsr_tag;
+
+  always @(posedge clk_core) begin
+    if (reset_q)
+      count_write <= 1'b0;
+    else
+      count_write <= take_header & band_header & (head[63:60] == 4'h8);
+    count_write_address <= count_address;
+    count_write_value <= count_next;
+  end
+
+  generate
+    for (i = 0; i < 256; i = i + 1) begin : start_count
+      if (i % 64 < 16 * LANES) begin : kept
+        wire      count_clk;
+        reg [2:0] count;
+
+        clock_gate u_gate (
+          .clk        (clk_core),
+          .enable     (reset_q | (count_write & (count_write_address == i))),
+          .test_enable(scan_en),
+          .gated_clk  (count_clk)
+        );
+
+        always @(posedge count_clk) begin
+          if (reset_q)
+            count <= 3'd0;
+          else
+            count <= count_write_value;
+        end
+
+        assign start_counts[3 * i +: 3] = count;
+      end else begin : absent
+        assign start_counts[3 * i +: 3] = 3'd0;
+      end
+    end
+  endgenerate
+
+  // an lfsr word takes the run tag of the channel's next start
+  always @(posedge clk_core) begin
+    if (take_header & (head_kind == KIND_LFSR))
+      lfsr_tag <= count_next;
+  end
+
   // register bus, whose data register also carries lfsr and code words to the code server
   wire data_clk;
   wire code_low_clk;
@@ -292,7 +347,7 @@ module config_decoder (
   );
 
   always @(posedge data_clk)
-    register_data <= head;
+    register_data <= lfsr_load ? {1'b0, lfsr_tag, head[59:0]} : head;
 
   always @(posedge code_low_clk)
     code_write_low <= head;

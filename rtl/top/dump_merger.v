@@ -6,7 +6,7 @@ module dump_merger (
   input  wire [3:0]      dump_valid,
   output wire [3:0]      dump_ready,
   output wire [3:0]      request_valid,
-  output wire [4*17-1:0] request,
+  output wire [4*20-1:0] request,
   input  wire            register_response_valid,
   input  wire [7:0]      register_response_address,
   input  wire [63:0]     register_response_value,
@@ -132,7 +132,7 @@ module dump_merger (
 
       // refill requests go straight to the code server
       reg        request_flag;
-      reg [16:0] request_fields;
+      reg [19:0] request_fields;
 
       always @(posedge clk_core) begin
         if (reset_q)
@@ -143,11 +143,11 @@ module dump_merger (
 
       always @(posedge clk_core) begin
         if (refill_request)
-          request_fields <= {link_word[53:48], link_word[47:46], link_word[8:0]};
+          request_fields <= {link_word[43:41], link_word[53:48], link_word[47:46], link_word[8:0]};
       end
 
       assign request_valid[i] = request_flag;
-      assign request[i*17 +: 17] = request_fields;
+      assign request[i*20 +: 20] = request_fields;
 
       // staging register, which sees dumps only
       dump_stage u_stage (

@@ -116,7 +116,7 @@ module isfahan_bb #(
   wire            code_write_taken;
   wire            decoder_error;
 
-  config_decoder u_decoder (
+  config_decoder #(.LANES(LANES)) u_decoder (
     .clk_core          (clk_core),
     .reset             (core_reset),
     .reset_request     (core_request),
@@ -148,7 +148,7 @@ module isfahan_bb #(
 
   // code server
   wire [3:0]      request_valid;
-  wire [4*17-1:0] request;
+  wire [4*20-1:0] request;
   wire            profile_read_valid;
   wire [7:0]      profile_read_address;
   wire [63:0]     profile_read_value;
