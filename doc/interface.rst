@@ -400,6 +400,11 @@ the lane's pending register. Channel commands are taken in slot cycles 0 to
 ``cmd_ready`` low. Commands for channels at or above 16 x ``LANES`` are
 ignored.
 
+A start whose requests find the band's queue at the code server full asks
+again at its second load, and at its third if the two halves then reach the
+server out of order. It therefore begins within three batches (384 samples)
+of its ``CHAN_START``.
+
 Run tags
 ~~~~~~~~
 

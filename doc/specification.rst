@@ -1077,7 +1077,9 @@ a slot comes back when its refill is put on the command link, at most about
 8 x 40 = 320 cycles of its request and reaches its band about 50 cycles
 later. This is far inside the 2,560 cycles between two loads of a channel,
 on which the window rules of `Code window and refills`_ rely. The wait is not
-seen at the ports.
+seen at the ports. ``+test=refills`` starts every channel at once, checks
+every dump against the model and reports ``CODE_SERVED`` and
+``CODE_DROPPED``.
 
 The run tags bound how soon a channel may be restarted. A request or refill of
 a run is gone at most about 930 cycles after the host's next ``CHAN_START``
@@ -1090,9 +1092,9 @@ the way back. A tag value returns eight starts later, and the first to carry
 it is that start's ``LFSR_WRITE``, which the host sends after the seventh
 start. At most six starts in any 2,560 cycles, the rule in :doc:`interface`,
 put the seventh start at least 2,560 cycles after the first, nearly three
-times the life of a request. ``+test=refills`` starts every channel at once, checks
-every dump against the model and reports ``CODE_SERVED`` and
-``CODE_DROPPED``.
+times the life of a request. ``+test=refills`` also restarts running channels
+under the same generation just after a request, and starts one channel of
+each band five times in quick succession.
 
 Whitening loop
 ~~~~~~~~~~~~~~

@@ -95,6 +95,136 @@
                          band, lfsr_after_start[band][PROBE_CHANNEL]));
   endtask
 
+  // latest REFILL_REQ of each channel on the partitions' dump links
+  localparam bit [3:0] TYPE_REFILL_REQ = 4'hE;
+
+  longint link_request_cycle [4][64];
+  int link_request_half [4][64];
+
+  always @(posedge clk_core)
+    for (int b = 0; b < 4; b++)
+      if (dut.dump_valid[b] && dut.dump_ready[b] && dut.dump_data[64 * b + 60 +: 4] == TYPE_REFILL_REQ) begin
+        link_request_cycle[b][dut.dump_data[64 * b + 48 +: 6]] = cycle;
+        link_request_half[b][dut.dump_data[64 * b + 48 +: 6]] = int'(dut.dump_data[64 * b +: 9]);
+      end
+
+  // A request of a dumping channel asks for the half after the one its late tap has entered. Half 0
+  // is left out, because the old run's last dump may still be on its way when the late tap enters it.
+  function automatic bit crossing_fresh(int band, int channel, longint since);
+    channel_run run;
+    run = sb.current[band][channel];
+    return run != null && run.begun && link_request_cycle[band][channel] > since &&
+           link_request_half[band][channel] != 1;
+  endfunction
+
+  // the channel's own profile with another initial state, starting in the given half
+  function automatic setup_t restart_setup(int band, int channel, int half);
+    setup_t s;
+    profile_t p;
+    s = refill_setup(band, channel);
+    p = sb.server.profile(s.profile);
+    s.start_half = half % ((p.length + 31) / 32);
+    s.chip = 32 * s.start_half + 1 + ($urandom % 29);
+    return s;
+  endfunction
+
+  // The late tap of a running channel has just left a half, and its request for the half two on,
+  // or the refill that answers it, is still on its way. The channel is restarted under the same
+  // generation with another code, 0 to 105 cycles after the request, most often soon after it.
+  // Every other new window starts at the requested half, where an old refill would enter it, and
+  // every other one two halves on, where an old request served from the new word would move the
+  // server's position.
+  localparam int RESTARTS = 48;
+
+  bit restarted_runs [4][64];
+
+  task automatic same_generation_restarts();
+    bit restarted [4][64];
+    int done;
+    int guard;
+    int step;
+    int half;
+
+    done = 0;
+    guard = 0;
+    while (done < RESTARTS && guard < 40000) begin
+      @(posedge clk_core);
+      guard++;
+      for (int b = 0; b < 4; b++)
+        for (int c = 14; c < 30; c++)
+          if (done < RESTARTS && host_queue.size() == 0 && !restarted[b][c] &&
+              crossing_fresh(b, c, cycle - 2)) begin
+            step = done / 2;
+            half = link_request_half[b][c] + 2 * (done % 2);
+            generation_counter[b][c] = (sb.current[b][c].generation + 3) & 3;
+            queue_start(b, c, restart_setup(b, c, half), step * step / 5);
+            restarted[b][c] = 1'b1;
+            done++;
+          end
+    end
+    host_idle();
+    $display("bench: %0d restarts under the same generation", done);
+    restarted_runs = restarted;
+    if (done < RESTARTS)
+      sb.error($sformatf("only %0d of %0d restarts found a request to follow", done, RESTARTS));
+  endtask
+
+  // each restarted run dumps at least once before the channels are stopped
+  task automatic restarts_begun();
+    bit waiting;
+    for (int guard = 0; guard < 20; guard++) begin
+      waiting = 1'b0;
+      for (int b = 0; b < 4; b++)
+        for (int c = 0; c < 64; c++)
+          if (restarted_runs[b][c] && sb.current[b][c].dumps + sb.current[b][c].mismatches == 0)
+            waiting = 1'b1;
+      if (!waiting)
+        break;
+      run_samples(64);
+    end
+    if (waiting)
+      sb.error("a run restarted under the same generation never dumped");
+  endtask
+
+  // Five starts of one channel of every band with generations 0, 1, 2, 3 and 0, each with its
+  // LFSR_WRITE, the bands taking turns so that each channel's starts come about 30 cycles apart.
+  // They follow the starts of two or three other channels of each band, so that every queue at the
+  // code server holds requests and the first run's requests are read after the fifth run's word is
+  // written. The fifth run's window starts two halves on from the first run's. Every other channel
+  // is stopped first, because a full queue drops requests and would starve a running channel.
+  task automatic returning_generation();
+    int first_half [4];
+
+    for (int c = 0; c < channels; c++)
+      for (int b = 0; b < 4; b++)
+        queue_stop(b, c);
+    host_idle();
+    for (int b = 0; b < 4; b++) begin
+      for (int c = 34; c < 36 + b % 2; c++)
+        queue_start(b, c, refill_setup(b, c), 0);
+      generation_counter[b][30 + b] = 3;
+      first_half[b] = $urandom % 4;
+    end
+    for (int k = 0; k < 5; k++)
+      for (int b = 0; b < 4; b++)
+        queue_start(b, 30 + b, restart_setup(b, 30 + b, first_half[b] + (k == 4 ? 2 : 0)), 0);
+    host_idle();
+  endtask
+
+  // The fifth run's requests may find the queue full behind the earlier runs' requests. The first
+  // load after the start holds without asking again, and the two halves that the next load asks
+  // for may reach the server out of order, so the run begins within three batches of its start.
+  task automatic returning_generation_check(int band, int channel);
+    channel_run run;
+    run = sb.current[band][channel];
+    $display("bench: band %0d channel %0d: five starts in %0d cycles, the fifth began %0d samples after it",
+             band, channel, run.start_cycle - sb.previous[band][channel][3].start_cycle,
+             run.first_index - run.start_count);
+    if (!run.begun || run.first_index > run.start_count + 3 * 128)
+      sb.error($sformatf("band %0d channel %0d: the fifth start did not begin within three batches", band,
+                         channel), run.text());
+  endtask
+
   task automatic test_refills();
     int window_start [4];
     int window_end [4];
@@ -185,6 +315,16 @@
     $display("FIGURE sustained_channels %0d", sustained);
     if (sustained != 4 * channels)
       sb.error($sformatf("%0d of %0d channels sustained", sustained, 4 * channels));
+
+    // restarts that meet requests and refills of the run before
+    start_streams();
+    same_generation_restarts();
+    restarts_begun();
+    returning_generation();
+    run_samples(1000);
+    for (int b = 0; b < 4; b++)
+      returning_generation_check(b, 30 + b);
+    final_checks();
 
     // The probes come last, with the streams stopped and the server idle, because the burst's
     // outcome depends on its phase to the batches and must not move.
