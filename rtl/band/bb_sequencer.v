@@ -325,20 +325,12 @@ module bb_sequencer #(
   generate
     for (channel = 0; channel < 64; channel = channel + 1) begin : g_run_tag
       if (channel < 16 * LANES) begin : g_kept
-        wire      tag_clock;
         reg [2:0] tag;
 
-        clock_gate u_tag_gate (
-          .clk        (clk),
-          .enable     (~rst_n | (begin_command & is_start & (command_channel == channel))),
-          .test_enable(scan_en),
-          .gated_clk  (tag_clock)
-        );
-
-        always @(posedge tag_clock) begin
+        always @(posedge clk) begin
           if (!rst_n)
             tag <= 3'd0;
-          else
+          else if (begin_command & is_start & (command_channel == channel))
             tag <= command_tag_next;
         end
 

@@ -298,20 +298,12 @@ module config_decoder #(
   generate
     for (i = 0; i < 256; i = i + 1) begin : start_count
       if (i % 64 < 16 * LANES) begin : kept
-        wire      count_clk;
         reg [2:0] count;
 
-        clock_gate u_gate (
-          .clk        (clk_core),
-          .enable     (reset_q | (count_write & (count_write_address == i))),
-          .test_enable(scan_en),
-          .gated_clk  (count_clk)
-        );
-
-        always @(posedge count_clk) begin
+        always @(posedge clk_core) begin
           if (reset_q)
             count <= 3'd0;
-          else
+          else if (count_write & (count_write_address == i))
             count <= count_write_value;
         end
 
