@@ -9,10 +9,10 @@ check_timing_setup
 check_vt_share $slvt_limit
 
 # outline
-# the core is frozen with the RTL at 140.994 x 95.04 um, which held the
-# netlist's cells and the macros at 52% utilization and 1.5:1 when it was
-# frozen. registers count at the size of their scan twins, which replace them
-# in the next step, so that the utilization printed here holds after the swap.
+# the core is a fixed outline (see the specification, RTL freeze), not one
+# derived from each netlist, because the sign-off goal holds the die area.
+# registers count at the size of their scan twins, which replace them in the
+# next step, so that the utilization printed here holds after the swap.
 set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

@@ -47,8 +47,8 @@ set dont_use {DFF* DHL* DLL* SDF*_ASAP7_75t_R SDF*_ASAP7_75t_SL *x1p*_ASAP7* *xp
 set slvt_limit 35
 
 # floorplan
-# the core frozen with the RTL, 2,611 sites by 352 rows (140.994 x 95.04 um)
-set frozen_core_sites 2611
+# the core, 2,656 sites by 352 rows (143.424 x 95.04 um)
+set frozen_core_sites 2656
 set frozen_core_rows 352
 set utilization 0.52
 set aspect_ratio 1.5
