@@ -305,7 +305,10 @@ A ``REFILL`` is one word. It is sent only between other packets, so it waits
 for the rest of at most one band packet (4 words), and for ``cmd_ready``,
 which the band holds low during its reset sweep and while a channel command
 waits out a swap window and is applied (at most 43 cycles after the
-command's last word). A band's refills arrive in the order of its requests.
+command's last word). A ``CHAN_START`` also waits, with ``cmd_ready`` low,
+until the two requests of the band's previous start have left on the dump
+link, up to about 70 cycles when the dump link is busy. A band's refills arrive
+in the order of its requests.
 
 Dump link (band to top)
 ~~~~~~~~~~~~~~~~~~~~~~~

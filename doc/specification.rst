@@ -1130,8 +1130,9 @@ served waits a period. Its two refill slots never slow it below that, because
 a slot comes back when its refill is put on the command link, at most 61
 cycles after the refill starts. A refill therefore starts within
 8 x 40 = 320 cycles of its request and reaches its band at most 70 cycles
-later. This is far inside the 2,560 cycles between two loads of a channel,
-on which the window rules of `Code window and refills`_ rely. The wait is not
+later, or up to about 70 cycles more when a ``CHAN_START`` ahead of it waits
+for the band's previous start's requests to leave on the dump link. This is
+far inside the 2,560 cycles between two loads of a channel, on which the window rules of `Code window and refills`_ rely. The wait is not
 seen at the ports. ``+test=refills`` starts every channel at once, checks
 every dump against the model and reports ``CODE_SERVED`` and
 ``CODE_DROPPED``.
