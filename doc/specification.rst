@@ -760,7 +760,7 @@ Floorplans
 Partition
 ~~~~~~~~~
 
-The partition die is 143.15 x 97.20 um, a core of 140.99 x 95.04 um inside a
+The partition die is 145.58 x 97.20 um, a core of 143.42 x 95.04 um inside a
 margin of 1.08 um (see `Partition outline`_). Signals route on M2 to M6, and
 M1 carries the cell pins and rails. All 178 ports are on the south edge on
 M5. The clock pin is at the middle, the sample port at the west end below the
@@ -830,7 +830,7 @@ partition port is on the spine. The spine is a placement region rather than a
 plain channel. The only channel between partitions is the centre channel
 between the west and east columns. The partitions are snapped to a grid of
 0.432 um, which holds whole sites and M4 and M5 tracks, so the placed spine is
-23.76 um high and the centre channel 11.93 um wide.
+23.76 um high and the centre channel 11.66 um wide.
 
 .. list-table::
    :header-rows: 1
@@ -848,37 +848,37 @@ between the west and east columns. The partitions are snapped to a grid of
      - 30 x 25
      - nothing, on any layer
    * - ``u_band_l1`` (MX)
-     - 107.14, 29.81
-     - 143.15 x 97.20
+     - 104.54, 29.81
+     - 145.58 x 97.20
      - band 0
    * - ``u_band_e6`` (MX)
-     - 262.22, 29.81
-     - 143.15 x 97.20
+     - 261.79, 29.81
+     - 145.58 x 97.20
      - band 3
    * - spine
-     - 107.14, 127.01
-     - 298.24 x 23.76
+     - 104.54, 127.01
+     - 302.83 x 23.76
      - partition port registers, code server, decoder and merger logic, link
        repeaters
    * - ``u_band_l2`` (R0)
-     - 107.14, 150.77
-     - 143.15 x 97.20
+     - 104.54, 150.77
+     - 145.58 x 97.20
      - band 1
    * - ``u_band_l5`` (R0)
-     - 262.22, 150.77
-     - 143.15 x 97.20
+     - 261.79, 150.77
+     - 145.58 x 97.20
      - band 2
    * - centre channel
-     - 250.29, 29.81
-     - 11.93 x 218.16, crossed by the spine
+     - 250.13, 29.81
+     - 11.66 x 218.16, crossed by the spine
      - clock trunk, sample buses of bands 2 and 3
    * - west wing
      - 0, 29.81
-     - 107.14 x 226.59
+     - 104.54 x 226.59
      - code memories and LFSR store
    * - east wing
-     - 405.38, 29.81
-     - 107.41 x 226.59
+     - 407.38, 29.81
+     - 105.40 x 226.59
      - dump buffer, under the host link pins
 
 The four code memories stand in two columns centred on the spine, the west
@@ -1024,22 +1024,27 @@ the runs.
 Partition outline
 ~~~~~~~~~~~~~~~~~
 
-The floorplan script derives the core from the synthesized netlist, with each
-register counted at the size of its scan twin, which replaces it before
-placement, so that the utilization holds after the swap. The synthesized
-cells then take 4,597 um², about 0.17 um² a cell, because about a quarter of
-them are scan flops. The four macros add 102 + 351 + 1,556 + 361 = 2,370 um².
-At 52% utilization, counting the macros with the cells, the core needs
-6,967 / 0.52 = 13,398 um². At 1.5:1, rounded up to whole pairs of rows and to
-whole sites, that is 140.99 x 95.04 um, and the margin of 1.08 um on each side
-gives the die of 143.15 x 97.20 um. Placement and repair bring the
-utilization to 52.8%. The plan's 126 x 84 um assumed 24,000 cells at
-0.13 um² each.
+The core was derived at the RTL freeze from the synthesized netlist, with
+each register counted at the size of its scan twin, which replaces it before
+placement. The synthesized cells then took 4,597 um², about 0.17 um² a cell,
+because about a quarter of them are scan flops. The four macros add
+102 + 351 + 1,556 + 361 = 2,370 um². At 52% utilization, counting the macros
+with the cells, the core needed 6,967 / 0.52 = 13,398 um², and at 1.5:1,
+rounded up to whole pairs of rows and to whole sites, 140.99 x 95.04 um. The
+plan's 126 x 84 um assumed 24,000 cells at 0.13 um² each.
+
+The mends of release 1.1 (see `RTL freeze`_) add about 2,400 cells, and the
+synthesized cells take 4,905 um². The core keeps its 352 rows and is widened
+to 2,656 sites, 143.42 x 95.04 um, which puts the utilization at 53.4% after
+synthesis and 54.4% after placement, within 3 points of the plan's 52%. The
+margin of 1.08 um on each side gives the die of 145.58 x 97.20 um (14,151 um²,
+1.50:1), inside the sign-off goal of 13,640 to 14,200 um². The floorplan
+script holds this core as a fixed outline.
 
 The west edge takes the tap macro and the ring, 16.8 + 42.0 = 58.8 um of the
 core's 95.04 um. The east edge takes the state and accumulator macros,
 46.8 + 21.6 = 68.4 um. The state macro's depth of 33.25 um, the 14 um channel
-and the ring's 8.36 um leave 85.4 um of the core's width for the front end and
+and the ring's 8.36 um leave 87.8 um of the core's width for the front end and
 the lanes.
 
 Top outline
@@ -1049,7 +1054,7 @@ The floorplan script takes the partition's size from its abstract. The height
 is the south strip of 30 um, two partitions of 97.20 um, the spine of 24 um
 and a margin of 8 um inside the north edge, 256.40 um in all. At 2:1 the
 width is 512.80 um, 512.78 um on the 0.432 um grid. The partition array is
-2 x 143.15 + 12 = 298.30 um wide, which leaves a wing of 107.2 um on each side.
+2 x 145.58 + 12 = 303.17 um wide, which leaves a wing of about 104.8 um on each side.
 The script stops if a wing is narrower than 80 um, the width of the code
 server's two columns, the code channel and the LFSR store.
 
@@ -1304,13 +1309,13 @@ Summary
      - Derived or built
      - Target
    * - partition outline
-     - 143.15 x 97.20 um, 52.8% placed
+     - 145.58 x 97.20 um, 54.4% placed
      - about 1.5:1 at 52% utilization
    * - top outline
      - 512.78 x 256.40 um
      - about 2:1
    * - plain channels between partitions
-     - 12 um, 11.93 um placed
+     - 12 um, 11.66 um placed
      - at most 12 um
    * - channel in front of the state macro
      - 14 um, 40% before the store multiplexer
@@ -1350,12 +1355,16 @@ models, and the measured figures are kept with the runs.
 RTL freeze
 ----------
 
-The RTL of both levels is frozen at commit ``1dd937d``, after the first full
+The RTL of both levels was frozen at commit ``1dd937d``, after the first full
 pass through layout and sign-off and the second review's cases (R12 to R17
 in :doc:`design_review`). A later change to a file in ``rtl/`` needs a reason
-from a report, a review or a failing test, and is recorded in ``runs/``. The
-outlines below are frozen with it, and each level's sign-off configuration
-holds its die area as a goal.
+from a report, a review or a failing test, and is recorded in ``runs/``.
+Release 1.1 changes the RTL of both levels to mend five faults that directed
+simulations of release 1.0 found: the code window's tail at a short last
+half, its starvation test and its count of repeated refills, the run tags,
+and the gaps inside ``host_out`` packets (run record 022). Each level's
+sign-off configuration holds its die area as a goal, and the outlines are
+these.
 
 .. list-table::
    :header-rows: 1
@@ -1365,10 +1374,10 @@ holds its die area as a goal.
      - Core (um)
      - Derived from
    * - ``bb_band``
-     - 143.15 x 97.20
-     - 140.99 x 95.04
-     - the synthesized cells at the size of their scan twins and the four
-       macros at 52% utilization and 1.5:1 (see `Partition outline`_)
+     - 145.58 x 97.20
+     - 143.42 x 95.04
+     - the frozen core of 352 rows, widened for the mends of release 1.1 to
+       hold the cells at 54.4% placed, about 1.5:1 (see `Partition outline`_)
    * - ``isfahan_bb``
      - 512.78 x 256.40
      - the die less the keep-out and macro halos
