@@ -237,8 +237,9 @@ bb_band-equiv: build/bb_band/6_place.odb flow/netlist.tcl
 # The layout part takes the partition through placement, holds it to its
 # floorplan, Vt and scan targets, flushes its chains, proves it equal to the
 # RTL, and runs the early sign-off on the placed partition and on the top's
-# synthesized netlist. The reset checks run on both levels' RTL, and each own
-# check is shown failing on its bad input.
+# synthesized netlist. The reset checks run on both levels' RTL, the code
+# window check on the partition's, and each own check is shown failing on its
+# bad input.
 SIGNOFF ?= signoff
 CHECKS ?= lock,design,bench,coverage,mutants
 
@@ -262,7 +263,8 @@ check-function-isfahan_bb:
 	$(SIGNOFF) run signoff/isfahan_bb.toml --only $(CHECKS) --out build/signoff/check-isfahan_bb
 
 check-layout: bb_band-place bb_band-check test-check-floorplan bb_band-equiv early-bb_band early-isfahan_bb \
-  test-bump-sources test-check-cells bb_band-scan-shift test-scan-shift bb_band-reset-x isfahan_bb-reset-x test-reset-x
+  test-bump-sources test-check-cells bb_band-scan-shift test-scan-shift bb_band-reset-x isfahan_bb-reset-x test-reset-x \
+  bb_band-window test-bb-band-window
 
 early-bb_band: build/bb_band/6_place.odb
 	$(SIGNOFF) run signoff/bb_band.toml --early build/bb_band/6_place.def
@@ -371,6 +373,33 @@ test-reset-x: tests/cases/bad_reset.sh $(RESET_X_RTL_bb_band) tb/reset_x_bb_band
 	@grep -q '^unknown: dump_valid' $(RESET_BAD_DIR)/sim.log
 	@echo "the reset check failed the dump link without its reset, as it must"
 
+# the partition's code window, driven at its ports: 300 refills of halves
+# that the window does not expect must all be counted in REFILLS_DROPPED.
+# RTL and folder; only an exit code of 0 with the testbench's pass line passes.
+window_check = mkdir -p $(2) && \
+  printf '%s\n' $(1) $(foreach model,$(RESET_X_MODELS_bb_band),'-v $(model)') tb/bb_band_window_tb.sv > $(2)/files.f && \
+  start=$$(date +%s) && \
+  { $(call sim_run,bb_band_window_tb,$(2)/files.f) > $(2)/sim.log 2>&1; echo "exit code $$?" >> $(2)/sim.log; } && \
+  grep -E '^(fault|REFILLS_DROPPED|WINDOW|exit code)' $(2)/sim.log && echo "$$(( $$(date +%s) - start )) s" && \
+  grep -q '^exit code 0$$' $(2)/sim.log && grep -q '^WINDOW PASS' $(2)/sim.log
+
+.PHONY: bb_band-window test-bb-band-window
+bb_band-window: $(RTL_bb_band) tb/bb_band_window_tb.sv
+	@echo "bb_band window check"
+	@$(call window_check,$(RTL_bb_band),$(CHECK_DIR)/bb_band/window)
+
+# the window check must fail on a lane that takes a repeated refill as a
+# duplicate whatever its half
+WINDOW_BAD_DIR = $(CHECK_DIR)/bb_band/window_bad
+test-bb-band-window: tests/cases/bad_refill_repeat.patch $(RTL_bb_band) tb/bb_band_window_tb.sv
+	@mkdir -p $(WINDOW_BAD_DIR)
+	cp rtl/band/bb_lane.v $(WINDOW_BAD_DIR)/bb_lane.v
+	patch --batch --fuzz=0 --no-backup-if-mismatch $(WINDOW_BAD_DIR)/bb_lane.v < $<
+	@if $(call window_check,$(filter-out rtl/band/bb_lane.v,$(RTL_bb_band)) $(WINDOW_BAD_DIR)/bb_lane.v,$(WINDOW_BAD_DIR)); then \
+	  echo "the window check passed a lane that drops repeated refills uncounted"; exit 1; fi
+	@grep '^WINDOW FAIL REFILLS_DROPPED [0-9]* for 300 unexpected refills' $(WINDOW_BAD_DIR)/sim.log
+	@echo "the window check failed the lane without the repeat's half test, as it must"
+
 # sign-off
 # every level from its sources to GDS, then the sign-off command on the
 # partition and on the top, one whole run at a time, and the project's own
@@ -395,8 +424,9 @@ signoff-isfahan_bb: signoff-bb_band build/isfahan_bb/11_final.odb build/isfahan_
 
 own-checks: signoff-isfahan_bb
 	$(MAKE) --no-print-directory -k floorplan-checks check-cells-bb_band check-cells-isfahan_bb \
-	  bb_band-scan-shift isfahan_bb-scan-shift bb_band-reset-x isfahan_bb-reset-x flat-timing \
-	  test-bump-sources test-check-floorplan test-check-top-floorplan test-check-cells test-scan-shift test-reset-x test-flat-timing
+	  bb_band-scan-shift isfahan_bb-scan-shift bb_band-reset-x isfahan_bb-reset-x bb_band-window flat-timing \
+	  test-bump-sources test-check-floorplan test-check-top-floorplan test-check-cells test-scan-shift test-reset-x \
+	  test-bb-band-window test-flat-timing
 
 # the partition's floorplan targets on its placed layout, the top's on its
 # routed one, where the keep-out must hold no wire

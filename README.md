@@ -129,9 +129,10 @@ partition through placement with the flow's own stops (an unconstrained
 endpoint, a constraint that matches nothing, an illegal macro, an
 unconnected supply), checks the placed floorplan, Vt share and scan chains,
 flushes the chains in simulation, proves the placed netlist equal to the RTL,
-runs the four-state reset check on both levels' RTL, shows each of those own
-checks failing on its bad input, and runs the early sign-off on the placed
-partition and the top's synthesized netlist. CI runs it through `.ci/run`.
+runs the four-state reset check on both levels' RTL and the partition's
+code window check, shows each of those own checks failing on its bad input,
+and runs the early sign-off on the placed partition and the top's
+synthesized netlist. CI runs it through `.ci/run`.
 
 `make signoff` is the sign-off of a clean checkout. It builds both levels to
 GDS, runs the sign-off command on the partition and then on the top, and
@@ -153,6 +154,8 @@ the ECO's own checks and writes the hand-off views of both revisions.
 | `make check-cells-LEVEL` | SLVT share and utilization of a routed level |
 | `make LEVEL-scan-shift` | every scan chain of a level traced and flushed in simulation |
 | `make LEVEL-reset-x` | four-state simulation of a level's RTL: no control output unknown after reset |
+| `make bb_band-window` | simulation of the partition's RTL from its ports: every refill of a half that the code window does not expect is counted in `REFILLS_DROPPED` |
+| `make test-bb-band-window` | the window check on a lane that takes a repeated refill as a duplicate whatever its half, where it must fail |
 | `make flat-timing` | both levels' routed netlists and parasitics timed flat at SS and FF, and the clock at the registers of paths across a partition's edge |
 | `make test-...` | each own check on its bad input from `tests/cases/`, where it must fail |
 | `make bb_band-equiv` | equivalence of the placed partition with the RTL |
