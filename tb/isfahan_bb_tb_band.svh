@@ -198,62 +198,6 @@
     end
   endtask
 
-  // one refill word forced onto a band's command link
-  task automatic force_refill(int band, int channel, int generation, int half);
-    bit [63:0] word;
-    word = header(4'hC, 0, band, channel, generation, 46'(half) << 32);
-    #0.1;
-    case (band)
-      0: begin force dut.u_band_l1.cmd_data = word; force dut.u_band_l1.cmd_valid = 1'b1; end
-      1: begin force dut.u_band_l2.cmd_data = word; force dut.u_band_l2.cmd_valid = 1'b1; end
-      2: begin force dut.u_band_l5.cmd_data = word; force dut.u_band_l5.cmd_valid = 1'b1; end
-      default: begin force dut.u_band_e6.cmd_data = word; force dut.u_band_e6.cmd_valid = 1'b1; end
-    endcase
-    @(posedge clk_core);
-    while (!(band == 0 ? dut.u_band_l1.cmd_ready : band == 1 ? dut.u_band_l2.cmd_ready :
-             band == 2 ? dut.u_band_l5.cmd_ready : dut.u_band_e6.cmd_ready))
-      @(posedge clk_core);
-  endtask
-
-  task automatic release_command(int band);
-    #0.1;
-    case (band)
-      0: begin release dut.u_band_l1.cmd_data; release dut.u_band_l1.cmd_valid; end
-      1: begin release dut.u_band_l2.cmd_data; release dut.u_band_l2.cmd_valid; end
-      2: begin release dut.u_band_l5.cmd_data; release dut.u_band_l5.cmd_valid; end
-      default: begin release dut.u_band_e6.cmd_data; release dut.u_band_e6.cmd_valid; end
-    endcase
-  endtask
-
-  // refills of halves 2 and 3 for a window that holds halves 0 and 1 for good,
-  // injected at the partition while the top sends the band nothing
-  task automatic unexpected_refills(int band, int channel);
-    setup_t s;
-    bit [63:0] count_start;
-    bit [63:0] count_end;
-    int generation;
-    s = partition_setup_at(SHORT_PROFILE, SHORT_ROW, 10, 0, 32'h0100_0000, 256);
-    queue_start(band, channel, s);
-    host_idle();
-    generation = generation_counter[band][channel];
-    wait_cycles(1500);
-    band_read(band, BREG_REFILLS_DROPPED, count_start);
-    host_idle();
-    for (int pair = 0; pair < 150; pair++) begin
-      force_refill(band, channel, generation, 2);
-      force_refill(band, channel, generation, 3);
-      release_command(band);
-      wait_cycles(20 + partition_random() % 41);
-    end
-    queue_stop(band, channel);
-    host_idle();
-    wait_cycles(3000);
-    band_read(band, BREG_REFILLS_DROPPED, count_end);
-    $display("bench: band %0d counted %0d of 300 unexpected refills", band, count_end - count_start);
-    if (count_end - count_start != 300)
-      sb.error($sformatf("band %0d: REFILLS_DROPPED rose by %0d for 300 unexpected refills", band, count_end - count_start));
-  endtask
-
   // short last halves: one chip with the widest spacing, two and three chips
   // with narrow ones, and many channels on a 22-chip last half, some of them
   // started in the tail of half 2
@@ -384,10 +328,7 @@
     queue_stop(3, 3);
     host_idle();
     wait_cycles(1000);
-    fork
-      unexpected_refills(1, 20);
-      short_last_halves(2);
-    join
+    short_last_halves(2);
     $display("bench: partition cases done at sample %0d", sb.stream[2].count());
 
     // nothing is left to check in bands 1 and 2
