@@ -95,26 +95,48 @@
                          band, lfsr_after_start[band][PROBE_CHANNEL]));
   endtask
 
-  // latest REFILL_REQ of each channel on the partitions' dump links
-  localparam bit [3:0] TYPE_REFILL_REQ = 4'hE;
+  // Cycles from the port's last sample of a batch to the REFILL_REQ of a slot 0 channel whose late
+  // tap crosses at the batch's first sample, through the sample FIFO, the front end, the ring, the
+  // lane and the dump link. A request may leave up to four cycles later behind a dump.
+  localparam int REQUEST_LATENCY = 43;
 
-  longint link_request_cycle [4][64];
-  int link_request_half [4][64];
+  // predicted REFILL_REQ of each channel, from its run's code phase and the batch schedule
+  longint request_cycle [4][64];
+  int request_half [4][64];
 
-  always @(posedge clk_core)
-    for (int b = 0; b < 4; b++)
-      if (dut.dump_valid[b] && dut.dump_ready[b] && dut.dump_data[64 * b + 60 +: 4] == TYPE_REFILL_REQ) begin
-        link_request_cycle[b][dut.dump_data[64 * b + 48 +: 6]] = cycle;
-        link_request_half[b][dut.dump_data[64 * b + 48 +: 6]] = int'(dut.dump_data[64 * b +: 9]);
-      end
-
-  // A request of a dumping channel asks for the half after the one its late tap has entered. Half 0
-  // is left out, because the old run's last dump may still be on its way when the late tap enters it.
-  function automatic bit crossing_fresh(int band, int channel, longint since);
+  // The late tap crosses into a new half at the first sample whose late phase lies in it. A
+  // batch takes less than a half, so it holds at most one crossing of each channel.
+  function automatic void predict_request(int band, int channel, int batch);
     channel_run run;
+    longint span;
+    longint phase;
+    longint rate;
+    longint late;
+    int halves;
+    int previous;
+    int half;
+
     run = sb.current[band][channel];
-    return run != null && run.begun && link_request_cycle[band][channel] > since &&
-           link_request_half[band][channel] != 1;
+    if (run == null || !run.begun || run.lost)
+      return;
+    span = longint'(run.model.code_length) << 32;
+    halves = (run.model.code_length + 31) / 32;
+    rate = longint'(run.words[2][31:0]);
+    phase = (longint'(run.words[1][45:32]) << 32) + longint'(run.words[1][31:0]) -
+            (longint'(run.words[2][43:32]) << 20);
+    previous = -1;
+    for (int n = 128 * batch - 1; n < 128 * batch + 128; n++) begin
+      late = (phase + longint'(n - run.first_index) * rate) % span;
+      if (late < 0)
+        late += span;
+      half = int'(late >> 37);
+      if (previous >= 0 && half != previous && n > run.first_index) begin
+        request_cycle[band][channel] = batch_anchor[band][batch] + REQUEST_LATENCY + 160 * (channel / 3) +
+                                       n % 128;
+        request_half[band][channel] = (half + 1) % halves;
+      end
+      previous = half;
+    end
   endfunction
 
   // the channel's own profile with another initial state, starting in the given half
@@ -130,32 +152,43 @@
 
   // The late tap of a running channel has just left a half, and its request for the half two on,
   // or the refill that answers it, is still on its way. The channel is restarted under the same
-  // generation with another code, 0 to 105 cycles after the request, most often soon after it.
-  // Every other new window starts at the requested half, where an old refill would enter it, and
-  // every other one two halves on, where an old request served from the new word would move the
-  // server's position.
+  // generation with another code, 0 to 105 cycles after its predicted request, most often soon
+  // after it. Every other new window starts at the requested half, where an old refill would enter
+  // it, and every other one two halves on, where an old request served from the new word would
+  // move the server's position. A request for half 1 is not followed, because the old run's last
+  // dump may still be on its way when the late tap enters half 0.
   localparam int RESTARTS = 48;
 
   bit restarted_runs [4][64];
 
   task automatic same_generation_restarts();
     bit restarted [4][64];
+    int predicted [4];
     int done;
     int guard;
     int step;
     int half;
 
+    for (int b = 0; b < 4; b++) begin
+      predicted[b] = batch_anchor[b].size();
+      for (int c = 0; c < 64; c++)
+        request_cycle[b][c] = -1;
+    end
     done = 0;
     guard = 0;
     while (done < RESTARTS && guard < 40000) begin
       @(posedge clk_core);
       guard++;
       for (int b = 0; b < 4; b++)
+        for (; predicted[b] < batch_anchor[b].size(); predicted[b]++)
+          for (int c = 14; c < 30; c++)
+            predict_request(b, c, predicted[b]);
+      for (int b = 0; b < 4; b++)
         for (int c = 14; c < 30; c++)
           if (done < RESTARTS && host_queue.size() == 0 && !restarted[b][c] &&
-              crossing_fresh(b, c, cycle - 2)) begin
+              request_cycle[b][c] > cycle - 2 && request_cycle[b][c] <= cycle && request_half[b][c] != 1) begin
             step = done / 2;
-            half = link_request_half[b][c] + 2 * (done % 2);
+            half = request_half[b][c] + 2 * (done % 2);
             generation_counter[b][c] = (sb.current[b][c].generation + 3) & 3;
             queue_start(b, c, restart_setup(b, c, half), step * step / 5);
             restarted[b][c] = 1'b1;
