@@ -77,11 +77,12 @@ what = "unread_input"
 names = ["scan_mode"]
 reason = "the test-mode pin of the integration plan; the partition has no asynchronous reset, clock mux or synchronizer bypass for it to select, so nothing inside reads it"
 
-# the die outline, frozen with the RTL (see the specification, RTL freeze)
+# the die outline of the RTL freeze section, 145.58 x 97.20 um (see the
+# specification, RTL freeze)
 [[goal]]
 figure = "die_area_um2"
-min = 13900
-max = 13930
+min = 14140
+max = 14160
 
 # the ECO against the routed base partition
 [frozen]
