@@ -352,6 +352,46 @@ the die. Commit is the one whose files reproduce the run; runs marked
      - 0
      - 131,478
      - de3feeb
+   * - :doc:`022-faults`, first partition run
+     - bb_band
+     - GDS, SIGNOFF FAIL (own die goal of the old outline)
+     - +40.1
+     - 0
+     - +6.7
+     - 0
+     - 0
+     - 14,151
+     - d7ace92
+   * - :doc:`022-faults`
+     - bb_band
+     - GDS, SIGNOFF PASS
+     - +40.1
+     - 0
+     - +6.7
+     - 0
+     - 0
+     - 14,151
+     - 8ec93c7
+   * - :doc:`022-faults`
+     - isfahan_bb
+     - GDS, SIGNOFF PASS
+     - +73.2
+     - 0
+     - +4.4
+     - 0
+     - 0
+     - 131,478
+     - 8ec93c7
+   * - :doc:`022-faults`, flow
+     - bb_band (eco)
+     - GDS; 29 cells added, 0 moved
+     - met
+     - 0
+     - +6.9
+     - 0
+     - 0
+     - 14,151
+     - 8ec93c7
 
 Records without layout figures: :doc:`004-bench` (the testbench against the
 RTL, and the faults it found), :doc:`006-mutants` (mutant runs at both

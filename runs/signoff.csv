@@ -8,18 +8,18 @@ bb_band-base,bench_code_served_after_burst,399
 bb_band-base,bench_code_served_before_burst,234
 bb_band-base,bench_lanes,3
 bb_band-base,bench_sustained_channels,192
-bb_band-base,cell_area_um2,5118.7
-bb_band-base,core_area_um2,13405.2
-bb_band-base,die_area_um2,13919.8
+bb_band-base,cell_area_um2,5455.35
+bb_band-base,core_area_um2,13631
+bb_band-base,die_area_um2,14150.8
 bb_band-base,excepted_endpoints,0
 bb_band-base,exceptions,2
-bb_band-base,hold_slack_ns,0.007249
+bb_band-base,hold_slack_ns,0.006745
 bb_band-base,period_ns,0.9775
-bb_band-base,power_mw,28.4614
-bb_band-base,setup_slack_ns,0.036903
-bb_band-base,synth_cells,26716
-bb_band-base,timed_endpoints,36718
-bb_band-base,wire_length_um,196953
+bb_band-base,power_mw,29.1303
+bb_band-base,setup_slack_ns,0.040144
+bb_band-base,synth_cells,29131
+bb_band-base,timed_endpoints,37998
+bb_band-base,wire_length_um,213901
 bb_band-eco,bench_aligned_dumps,384
 bb_band-eco,bench_code_dropped,131
 bb_band-eco,bench_code_dropped_after_burst,131
@@ -50,20 +50,20 @@ isfahan_bb-base,bench_code_served_after_burst,399
 isfahan_bb-base,bench_code_served_before_burst,234
 isfahan_bb-base,bench_lanes,3
 isfahan_bb-base,bench_sustained_channels,192
-isfahan_bb-base,cell_area_um2,5063.43
+isfahan_bb-base,cell_area_um2,5431.21
 isfahan_bb-base,channels_per_lane,16
 isfahan_bb-base,core_area_um2,131252
 isfahan_bb-base,die_area_um2,131478
 isfahan_bb-base,excepted_endpoints,552
 isfahan_bb-base,exceptions,16
-isfahan_bb-base,hold_slack_ns,0.004744
+isfahan_bb-base,hold_slack_ns,0.004377
 isfahan_bb-base,max_delays_ns,0.9775
 isfahan_bb-base,period_ns,0.9775
-isfahan_bb-base,power_mw,146.864
-isfahan_bb-base,setup_slack_ns,0.04767
-isfahan_bb-base,synth_cells,20488
-isfahan_bb-base,timed_endpoints,33310
-isfahan_bb-base,wire_length_um,361970
+isfahan_bb-base,power_mw,150.89
+isfahan_bb-base,setup_slack_ns,0.073206
+isfahan_bb-base,synth_cells,23365
+isfahan_bb-base,timed_endpoints,36176
+isfahan_bb-base,wire_length_um,388610
 isfahan_bb-eco,bench_aligned_dumps,384
 isfahan_bb-eco,bench_code_dropped,131
 isfahan_bb-eco,bench_code_dropped_after_burst,131
