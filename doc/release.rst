@@ -64,6 +64,25 @@ failed on its bad input.
 Setup is at SS 0.63 V 100 C and hold at FF, with 5% derates and the SDC's
 uncertainty. The drop limits are 1% in the partition and 2% at the top.
 
+Faults found after 1.0
+----------------------
+
+Directed simulations from the ports of 1.0 found five faults, each mended in
+the RTL after it and tested by the testbench or the partition's window check
+(run record "Five faults of release 1.0 mended, base revision signed off"):
+
+- A code whose last half is shorter than twice the spacing lets the early tap
+  read a chip of the wrong half when the taps span three halves, with no
+  code-starved flag.
+- A channel restarted under a generation that it used shortly before can
+  take a refill or an LFSR word of its earlier run, and correlate against
+  another code with no flag.
+- ``REFILLS_DROPPED`` misses a repeated refill of a half that the window does
+  not expect while the channel is resident.
+- A short last half at a code's wrap, such as the 22 chips of the L5/E5a and
+  L2 codes, can give a code-starved dump.
+- ``host_out`` can leave gaps of 1 to 8 cycles inside a packet.
+
 Open in 1.0
 -----------
 

@@ -15,11 +15,10 @@ placed four times (``u_band_l1``, ``u_band_l2``, ``u_band_l5``, ``u_band_e6``).
 The top level ``isfahan_bb`` holds the four partitions, the sample FIFOs that
 cross from the ADC clock, the code server that feeds every channel its
 spreading code, the configuration decoder, the dump merger and the 1 ms epoch
-time base. A partition has 26,771 cells after synthesis and 28,014 after
-placement, with four SRAMs. The top has 18,928 cells of its own after
-synthesis and 23,324 after placement, with six SRAMs. About 135,000 cells and
-22 macros are placed in all, before the clock trees and hold repair. Routed,
-a partition has 32,486 cells and the top 30,792, about 161,000 in all.
+time base. A partition has 29,131 cells after synthesis and 35,059 routed,
+with four SRAMs. The top has 23,365 cells of its own after synthesis and
+32,486 routed, with six SRAMs. About 173,000 cells and 22 macros are placed
+in all (run record 022).
 
 The ports, packets and registers are specified in :doc:`interface`, and the
 exact arithmetic of a band in :doc:`signal_processing`. The time-multiplexed
@@ -629,12 +628,10 @@ clustered within 25 um, because the gated clocks of the FIFO words reach
 registers spread along the south strip and larger clusters left their slew
 over 60 ps.
 
-Sign-off reads a clock skew at the port registers of 12.1 ps in the
-partition (run record "Both levels signed off from a clean checkout") and
-17.4 ps at the top (run record "Release runs of 1.0"), against a limit of
-48.9 ps. The partition's tree has a latency of 176 ps with 24 ps of skew (run
-record "Whole sign-off runs, flat timing and own checks", whose partition
-layout is the one released).
+Sign-off measures a ``clk_core`` skew of 30.8 ps over the partition's
+registers, with a mean latency of 176 ps at SS, and 25.8 ps, with a mean latency of 359 ps, at the top. The
+skew at the port registers, against a limit of 48.9 ps, is 17.4 ps in the
+partition and 8.1 ps at the top (run record 022).
 
 Resets
 ------
@@ -914,11 +911,16 @@ Cells by unit
 
 The requirements estimated 24,000 cells for the partition and 13,000 for the
 top's own logic. With ``LANES`` = 3 the flat synthesis gives the partition
-26,716 cells and its four macros, and the top 20,488 cells beside its six
-SRAMs and the four partitions. The table counts each unit with its module
-kept whole in synthesis, which gives 5% more cells than the flat netlist
-(28,133 and 21,454, macros included), because no logic is merged across a
-unit's ports. The registers are the same in both but for 8 at the top.
+29,131 cells and its four macros, and the top 23,365 cells beside its six
+SRAMs and the four partitions (run record 022). The table is of release 1.0,
+whose flat synthesis gave 26,716 and 20,488. It counts each unit with its
+module kept whole in synthesis, which gives 5% more cells than the flat
+netlist (28,133 and 21,454, macros included), because no logic is merged
+across a unit's ports. The registers are the same in both but for 8 at the
+top. Release 1.1 adds about 2,400 cells to the partition, in the lanes and
+the sequencer for the code window's tail and the run tags, and about 2,900
+to the top, most of them the decoder's 576 run-tag registers and their
+multiplexers.
 
 .. list-table::
    :header-rows: 1
@@ -1003,9 +1005,10 @@ unit's ports. The registers are the same in both but for 8 at the top.
      -
      - 4
 
-The partition is 11% over its estimate, spread over its units. The top is
-58% over, and its storage makes the difference. It holds 7,663 registers, 37%
-of its cells, and 5,676 of them are words in queues and buffers:
+The partition is 21% over its estimate, spread over its units. The top is
+80% over, and its storage makes the difference. It holds 8,378 registers, 36%
+of its cells. Of the 7,663 registers of release 1.0, 5,676 were words in
+queues and buffers:
 
 - the merger's four band stages (1,664) and output entries (256)
 - the code server's channel profiles (768), request queues (584) and code
@@ -1016,10 +1019,9 @@ of its cells, and 5,676 of them are words in queues and buffers:
 Every register is an SDFH scan flop, which gives only ``QN``, and a register
 that holds its value needs a multiplexer in front, so a stored bit costs about
 two cells beside the flop. The flat top netlist has 4,207 inverters and 3,727
-AO32 and OA332 gates, which with the registers make 76% of its cells. The
-routed top carries 30,792 cells (run record 019; 29,372 in run record 017,
-before the supply grid was rebuilt), and its growth in layout is kept with
-the runs.
+AO32 and OA332 gates, which with the registers make 76% of its cells (both
+counts of release 1.0). The routed top carries 32,486 cells (run record 022;
+30,792 in release 1.0), and its growth in layout is kept with the runs.
 
 Partition outline
 ~~~~~~~~~~~~~~~~~

@@ -11,10 +11,11 @@ partitions, the sample FIFOs from the ADC clock, the code server that feeds
 every channel its spreading code, the host link with its configuration
 decoder and dump merger, and the 1 ms time base.
 
-![Routed top level](runs/img/isfahan_bb_route_019.png)
+![Routed top level](runs/img/isfahan_bb_route_022.png)
 
-The RTL of both levels is frozen at commit `1dd937d`; the partition's die is
-143.15 x 97.20 um and the top's 512.78 x 256.40 um (see the specification,
+The RTL of both levels was frozen at commit `1dd937d` and changed after
+release 1.0 to mend five faults (run record 022); the partition's die is
+145.58 x 97.20 um and the top's 512.78 x 256.40 um (see the specification,
 RTL freeze). Later RTL changes need a reason from a report, a review or a
 failing test.
 
@@ -22,72 +23,70 @@ Targets and results
 -------------------
 
 Setup at SS 0.63 V 100 C and hold at FF, with 5% derates and the SDC's
-uncertainty. Routed figures are from the sign-off command's whole runs in
-run record 021, the release runs of 1.0, made by one `make signoff` with
-`--release` on a clean checkout of commit `de3feeb`, unless marked "flow".
-Each names its run record in `runs/` and the commit that reproduces it.
+uncertainty. Routed figures are from the sign-off command's whole runs of
+the base revision in run record 022, made by `make own-checks` with
+`--record` on commit `8ec93c7`, unless marked "flow". Each names its run
+record in `runs/` and the commit that reproduces it.
 
 | Target | Limit | bb_band | isfahan_bb | Run, commit |
 |---|---|---|---|---|
-| Placed WNS within 5% of the period | no worse than -49 ps | 0 (+59.2 ps) | 0 (+103.0 ps) | 002, 003; 213aa61 |
-| Routed setup, `clk_core` 977.5 ps | slack >= 0 | +36.9 ps | +47.7 ps | 021; de3feeb |
-| Routed hold, every corner | >= 0 beyond 8 ps | +7.2 ps | +4.7 ps | 021; de3feeb |
-| Router violations, global-route overflow | 0, 0 | 0, 0 | 0, 0 | 021; de3feeb |
-| Static IR drop | 1% / 2% | 0.95% (VDD), 0.82% (VSS) | 0.84% (VDD), 0.80% (VSS), at the partitions' middle lines, with each partition's 28.5 mW | 021; de3feeb |
-| DRC beyond a stock block's, LVS | none, clean | none, clean (DRC on 36 of 150 windows) | none, clean (DRC on 271 of 1,352 windows; the pin edges in full in 011) | 011, 021; de3feeb |
-| Port buffers (sign-off) | every port | pass | pass | 021; de3feeb |
-| Cells (estimate, ceiling) | 24,000 / 13,000 (48,000 / 26,000) | 26,716 synthesized, 32,486 routed | 20,488 synthesized, 30,792 routed (over 26,000) | 013, 021; de3feeb |
+| Placed WNS within 5% of the period | no worse than -49 ps | 0 (+55.3 ps, flow) | 0 (+95.7 ps, flow) | 022; 8ec93c7 |
+| Routed setup, `clk_core` 977.5 ps | slack >= 0 | +40.1 ps | +73.2 ps | 022; 8ec93c7 |
+| Routed hold, every corner | >= 0 beyond 8 ps | +6.7 ps | +4.4 ps | 022; 8ec93c7 |
+| Router violations, global-route overflow | 0, 0 | 0, 0 | 0, 0 | 022; 8ec93c7 |
+| Static IR drop | 1% / 2% | 0.95% (VDD), 0.82% (VSS) | 0.87% (VDD), 0.81% (VSS), with each partition's 29.1 mW | 022; 8ec93c7 |
+| DRC beyond a stock block's, LVS | none, clean | none, clean (DRC on 36 of 150 windows) | none, clean (DRC on 271 of 1,352 windows; the pin edges in full in 011) | 011, 022; 8ec93c7 |
+| Port buffers (sign-off) | every port | pass | pass | 022; 8ec93c7 |
+| Cells (estimate, ceiling) | 24,000 / 13,000 (48,000 / 26,000) | 29,131 synthesized, 35,059 routed | 23,365 synthesized, 32,486 routed (over 26,000) | 022; 8ec93c7 |
 | `LANES` | 3 to 6, nearest 24,000 cells | 3 | 3 | 001; 0b88d61 |
-| Partition utilization, aspect | 52%, 1.5:1 | 52.9% placed, 1.47:1 | | 007; d57e109 |
+| Partition utilization, aspect | 52%, 1.5:1 | 54.4% placed, 1.50:1 | | 022; 8ec93c7 |
 | Top aspect | 2:1 | | 2.00:1 (512.8 x 256.4 um) | 003; 213aa61 |
-| Channels between partitions | at most 12 um | | 11.8 um | 007; d57e109 |
-| SLVT share (own check) | at most 35% | 5.2% routed | 1.4% routed | 021; de3feeb |
-| Coverage, lines and branches | 90% | 99.8%, 98.3% | 99.6%, 98.5% | 021; de3feeb |
-| Mutants caught (all, control) | 85%, 70% | 90%, 75% | 100%, 95% | 021; de3feeb |
-| Sustained channels per lane | at least 16 | | 192 / (4 x 3) = 16 | 021; de3feeb |
-| Testbench runs, time together | at most 12, under 40 s | | 11 runs (12 in the eco revision); 41 s in the partition's run, 45 s in the top's, 50 and 53 s in the eco revision's, over 40 s (saturation alone about 30 s) | 009, 021; de3feeb |
-| Flat timing at SS and FF (own check) | slack >= 0 | +36.9 ps setup at SS, +4.7 ps hold at FF, between registers of both levels timed flat | | 021; de3feeb |
-| Eco revision: cells added, moved | at most 150, 400 | 29, 0 (SIGNOFF PASS) | frozen, 0 added (SIGNOFF PASS) | 021; de3feeb |
+| Channels between partitions | at most 12 um | | 11.66 um | 022; 8ec93c7 |
+| SLVT share (own check) | at most 35% | 6.8% routed | 2.6% routed | 022; 8ec93c7 |
+| Coverage, lines and branches | 90% | 99.8%, 98.4% | 99.6%, 98.6% | 022; 8ec93c7 |
+| Mutants caught (all, control) | 85%, 70% | 90%, 75% | 100%, 95% | 022; 8ec93c7 |
+| Sustained channels per lane | at least 16 | | 192 / (4 x 3) = 16 | 022; 8ec93c7 |
+| Testbench runs, time together | at most 12, under 40 s | | 11 runs (12 in the eco revision); 25.5 s in the partition's run, 33.6 s in the top's | 022; 8ec93c7 |
+| Flat timing at SS and FF (own check) | slack >= 0 | +40.1 ps setup at SS, +4.5 ps hold at FF, between registers of both levels timed flat | | 022; 8ec93c7 |
+| Eco revision: cells added, moved | at most 150, 400 | 29, 0 (flow; not yet signed off) | frozen (not yet signed off) | 022; 8ec93c7 |
 
 What is closed and what is open
 -------------------------------
 
 Release 1.0 is commit `de3feeb` (see the release note in
-[doc/release.rst](doc/release.rst)). Both revisions are signed off at both
-levels: one `make signoff` with `--release` on a clean checkout of that
-commit gave SIGNOFF PASS in the release runs of all four configurations,
-with the locked limits compared, and every own check passed and failed on
-its bad input (run record 021):
+[doc/release.rst](doc/release.rst), which lists the five faults found in it
+since). The RTL after it mends those faults, each with a test that fails on
+the RTL of 1.0, and the base revision is signed off again at both levels on
+the new layouts: `make own-checks` with `--record` on commit `8ec93c7` gave
+SIGNOFF PASS for the partition (28 groups) and for the top (29 groups, `levels` on the partition's passing report), and every own check
+passed and failed on its bad input (run record 022).
 
-- Partition, base: 29 groups.
-- Top, base: 30 groups, `levels` and the partitions' current included.
-- Partition, eco: 30 groups, 29 cells added, none moved, the ports, clock
-  tree, pins and outline unchanged, equivalence with the patched RTL proved.
-- Top, eco: 31 groups, the top's own layout frozen with 0 changes,
-  `levels` on the eco partition's report, drop 0.84% on VDD and 0.80% on
-  VSS. The ECO's own checks and `make handoff` passed after it.
+The `eco` revision's ECO was redone on the new routed partition, 29 cells
+added and none moved, and its own checks passed. Its two sign-off runs, the
+hand-off views of the new layouts and a release run of both revisions have
+not been run on this RTL, so no release follows 1.0 yet.
 
 `signoff/pending` is empty; no check is waived.
 
 What stays open without a pending row, since no limit misses:
 
-- The top's own cells: 20,488 synthesized and 30,792 routed against the
+- The top's own cells: 23,365 synthesized and 32,486 routed against the
   requirements' estimate of 13,000 and ceiling of 26,000; the specification
-  explains the growth, and run record 020 reads the 3,767 hold buffers,
-  mostly on scan hops.
-- The testbench's runs take 41 to 53 s in the release runs, against the
-  40 s asked for; the saturation run alone about 30 s.
+  explains the growth, most of it storage, and since 1.0 the decoder's run
+  tags.
 - Power and IR drop rest on typical-only SRAM views and the macros' stated
   power, and are estimates; so are paths through the SRAMs at SS and FF.
 - The DRC deck samples windows: 36 of the partition's 150, 271 of the top's
   1,352. The partitions' pin edges were checked in full (run record 011).
 - The partition's draw leaves 3 of 30 mutants and 5 of 20 control mutants
-  uncaught, and the top's draw 1 control mutant; run records 006 and 009
-  say, for each, what it changes and why the testbench does not see it. The
-  eco draw leaves the same ones; its one more survivor of run record 020 is
-  caught by the run `small_signal` (run record 021).
+  uncaught, and the top's draw 1 control mutant. Run records 006, 009 and 014 say,
+  for the kinds seen before, what each changes and why the testbench does
+  not see it; run record 022 lists the draw's survivors in the new logic.
 - The testbench's runs: 11 in the base revision and 12 in the eco one, the
   most the sign-off command allows.
+- The same-generation restart test times its restarts from a latency of 43
+  cycles measured once, and no test makes the window flag a sample whose
+  tail copy was not held (run record 022).
 
 Closed since run record 008: the partition's gate-level runs, the top's DRC
 (the partition's cuts along its pin edge are in its abstract), its LVS and
