@@ -389,16 +389,25 @@ bb_band-window: $(RTL_bb_band) tb/bb_band_window_tb.sv
 	@$(call window_check,$(RTL_bb_band),$(CHECK_DIR)/bb_band/window)
 
 # the window check must fail on a lane that takes a repeated refill as a
-# duplicate whatever its half
+# duplicate whatever its half, and on a command unit that lets a read behind
+# a waiting response be taken as done
 WINDOW_BAD_DIR = $(CHECK_DIR)/bb_band/window_bad
-test-bb-band-window: tests/cases/bad_refill_repeat.patch $(RTL_bb_band) tb/bb_band_window_tb.sv
-	@mkdir -p $(WINDOW_BAD_DIR)
+WINDOW_READ_DIR = $(CHECK_DIR)/bb_band/window_read
+test-bb-band-window: tests/cases/bad_refill_repeat.patch tests/cases/bad_read_behind_response.patch $(RTL_bb_band) \
+  tb/bb_band_window_tb.sv
+	@mkdir -p $(WINDOW_BAD_DIR) $(WINDOW_READ_DIR)
 	cp rtl/band/bb_lane.v $(WINDOW_BAD_DIR)/bb_lane.v
 	patch --batch --fuzz=0 --no-backup-if-mismatch $(WINDOW_BAD_DIR)/bb_lane.v < $<
 	@if $(call window_check,$(filter-out rtl/band/bb_lane.v,$(RTL_bb_band)) $(WINDOW_BAD_DIR)/bb_lane.v,$(WINDOW_BAD_DIR)); then \
 	  echo "the window check passed a lane that drops repeated refills uncounted"; exit 1; fi
 	@grep '^WINDOW FAIL REFILLS_DROPPED [0-9]* for 300 unexpected refills' $(WINDOW_BAD_DIR)/sim.log
 	@echo "the window check failed the lane without the repeat's half test, as it must"
+	cp rtl/band/bb_command.v $(WINDOW_READ_DIR)/bb_command.v
+	patch --batch --fuzz=0 --no-backup-if-mismatch $(WINDOW_READ_DIR)/bb_command.v < $(word 2,$^)
+	@if $(call window_check,$(filter-out rtl/band/bb_command.v,$(RTL_bb_band)) $(WINDOW_READ_DIR)/bb_command.v,$(WINDOW_READ_DIR)); then \
+	  echo "the window check passed a command unit that drops a read behind a response"; exit 1; fi
+	@grep '^WINDOW FAIL 1 responses to two reads behind a held dump link' $(WINDOW_READ_DIR)/sim.log
+	@echo "the window check failed the command unit that drops a read behind a response, as it must"
 
 # sign-off
 # every level from its sources to GDS, then the sign-off command on the

@@ -14,6 +14,7 @@ module bb_band_window_tb;
   localparam bit [3:0] TYPE_REFILL = 4'hC;
   localparam bit [3:0] TYPE_REFILL_REQ = 4'hE;
   localparam bit [7:0] REFILLS_DROPPED = 8'h13;
+  localparam bit [7:0] REQUANT_SHIFT = 8'h03;
 
   // one channel whose window holds halves 0 and 1 for good
   localparam bit [5:0] CHANNEL = 6'd20;
@@ -71,12 +72,14 @@ module bb_band_window_tb;
   endtask
 
   // samples every 20 cycles, an epoch tick every 1,000 and short stalls of
-  // the dump link
+  // the dump link, which can also be held
+  bit hold_dump = 1'b0;
+
   always @(negedge clk) begin
     sample_valid <= cycle % 20 == 0 && rst_n;
     sample_data <= $urandom();
     epoch_tick <= cycle % 1000 == 500;
-    dump_ready <= ($urandom() % 8) != 0;
+    dump_ready <= ($urandom() % 8) != 0 && !hold_dump;
   end
 
   function automatic logic [63:0] header(bit [3:0] kind, bit [3:0] length, bit [45:0] fields);
@@ -147,6 +150,7 @@ module bb_band_window_tb;
   bit [3:0] kind = '0;
   int responses = 0;
   bit [63:0] response_value;
+  bit [63:0] response_values [$];
   int dumps = 0;
 
   always @(posedge clk) begin
@@ -154,6 +158,7 @@ module bb_band_window_tb;
       if (payload != 0) begin
         if (kind == TYPE_READ_RESP) begin
           response_value = dump_data;
+          response_values.push_back(dump_data);
           responses++;
         end
         payload--;
@@ -233,6 +238,32 @@ module bb_band_window_tb;
       fault($sformatf("%0d requests, the start's two expected", requests));
     if (dumps != 0)
       fault($sformatf("%0d dumps at code rate 0", dumps));
+
+    // Two reads back to back while the dump link is held: the first response
+    // waits in the band, and the second read must wait for it to leave, not
+    // be taken as done. The top sends one read at a time, so only this bench
+    // at the partition's ports can give the band a read behind a response.
+    begin
+      int earlier;
+      int waited;
+      earlier = responses;
+      response_values.delete();
+      hold_dump = 1'b1;
+      commands.push_back({TYPE_BAND_READ, 4'd0, 56'(REFILLS_DROPPED)});
+      commands.push_back({TYPE_BAND_READ, 4'd0, 56'(REQUANT_SHIFT)});
+      wait_cycles(300);
+      hold_dump = 1'b0;
+      waited = 0;
+      while (responses < earlier + 2 && waited < READ_LIMIT) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (responses != earlier + 2)
+        fault($sformatf("%0d responses to two reads behind a held dump link", responses - earlier));
+      else if (response_values[0] != 2 * PAIRS || response_values[1] != 6)
+        fault($sformatf("reads behind a held dump link gave %0d and %0d, not %0d and 6", response_values[0],
+                        response_values[1], 2 * PAIRS));
+    end
 
     if (faults == 0) begin
       $display("WINDOW PASS, %0d cycles", cycle);
