@@ -83,6 +83,14 @@ the RTL after it and tested by the testbench or the partition's window check
   L2 codes, can give a code-starved dump.
 - ``host_out`` can leave gaps of 1 to 8 cycles inside a packet.
 
+The RTL with these mends is signed off in three of the four configurations:
+the base revision at both levels and the eco revision's partition gave
+SIGNOFF PASS. The eco revision's top failed ``routing`` alone, with two M5
+shorts where a top wire crosses metal that the partition's redone ECO added
+(run record "Eco revision judged on the new layouts, read check at the
+partition"). No release follows 1.0 until that item is closed, the eco
+revision's hand-off views are rebuilt and a release run passes.
+
 Open in 1.0
 -----------
 

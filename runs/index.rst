@@ -392,6 +392,26 @@ the die. Commit is the one whose files reproduce the run; runs marked
      - 0
      - 14,151
      - 8ec93c7
+   * - :doc:`023-eco-signoff`
+     - bb_band (eco)
+     - GDS, SIGNOFF PASS; 29 cells added, 0 moved
+     - +40.1
+     - 0
+     - +6.7
+     - 0
+     - 0
+     - 14,151
+     - 753c8a4
+   * - :doc:`023-eco-signoff`
+     - isfahan_bb (eco)
+     - GDS, SIGNOFF FAIL (2 M5 shorts over u_band_l1); frozen, 0 changes
+     - +73.2
+     - 0
+     - +4.4
+     - 0
+     - 0
+     - 131,478
+     - 753c8a4
 
 Records without layout figures: :doc:`004-bench` (the testbench against the
 RTL, and the faults it found), :doc:`006-mutants` (mutant runs at both

@@ -29,18 +29,18 @@ bb_band-eco,bench_code_served_after_burst,399
 bb_band-eco,bench_code_served_before_burst,234
 bb_band-eco,bench_lanes,3
 bb_band-eco,bench_sustained_channels,192
-bb_band-eco,cell_area_um2,5121.82
-bb_band-eco,core_area_um2,13405.2
-bb_band-eco,die_area_um2,13919.8
+bb_band-eco,cell_area_um2,5458.46
+bb_band-eco,core_area_um2,13631
+bb_band-eco,die_area_um2,14150.8
 bb_band-eco,excepted_endpoints,0
 bb_band-eco,exceptions,2
-bb_band-eco,hold_slack_ns,0.007249
+bb_band-eco,hold_slack_ns,0.006745
 bb_band-eco,period_ns,0.9775
-bb_band-eco,power_mw,28.467
-bb_band-eco,setup_slack_ns,0.0369
-bb_band-eco,synth_cells,26752
-bb_band-eco,timed_endpoints,36738
-bb_band-eco,wire_length_um,197154
+bb_band-eco,power_mw,29.136
+bb_band-eco,setup_slack_ns,0.040144
+bb_band-eco,synth_cells,29167
+bb_band-eco,timed_endpoints,38018
+bb_band-eco,wire_length_um,214189
 isfahan_bb-base,bench_aligned_dumps,384
 isfahan_bb-base,bench_code_dropped,131
 isfahan_bb-base,bench_code_dropped_after_burst,131
@@ -73,17 +73,17 @@ isfahan_bb-eco,bench_code_served_after_burst,399
 isfahan_bb-eco,bench_code_served_before_burst,234
 isfahan_bb-eco,bench_lanes,3
 isfahan_bb-eco,bench_sustained_channels,192
-isfahan_bb-eco,cell_area_um2,5063.43
+isfahan_bb-eco,cell_area_um2,5431.21
 isfahan_bb-eco,channels_per_lane,16
 isfahan_bb-eco,core_area_um2,131252
 isfahan_bb-eco,die_area_um2,131478
 isfahan_bb-eco,excepted_endpoints,552
 isfahan_bb-eco,exceptions,16
-isfahan_bb-eco,hold_slack_ns,0.004744
+isfahan_bb-eco,hold_slack_ns,0.004377
 isfahan_bb-eco,max_delays_ns,0.9775
 isfahan_bb-eco,period_ns,0.9775
-isfahan_bb-eco,power_mw,146.886
-isfahan_bb-eco,setup_slack_ns,0.04767
-isfahan_bb-eco,synth_cells,20488
-isfahan_bb-eco,timed_endpoints,33310
-isfahan_bb-eco,wire_length_um,361970
+isfahan_bb-eco,power_mw,150.912
+isfahan_bb-eco,setup_slack_ns,0.073206
+isfahan_bb-eco,synth_cells,23365
+isfahan_bb-eco,timed_endpoints,36176
+isfahan_bb-eco,wire_length_um,388610

@@ -48,7 +48,7 @@ record in `runs/` and the commit that reproduces it.
 | Sustained channels per lane | at least 16 | | 192 / (4 x 3) = 16 | 022; 8ec93c7 |
 | Testbench runs, time together | at most 12, under 40 s | | 11 runs (12 in the eco revision); 25.5 s in the partition's run, 33.6 s in the top's | 022; 8ec93c7 |
 | Flat timing at SS and FF (own check) | slack >= 0 | +40.1 ps setup at SS, +4.5 ps hold at FF, between registers of both levels timed flat | | 022; 8ec93c7 |
-| Eco revision: cells added, moved | at most 150, 400 | 29, 0 (flow; not yet signed off) | frozen (not yet signed off) | 022; 8ec93c7 |
+| Eco revision: cells added, moved | at most 150, 400 | 29, 0; SIGNOFF PASS | frozen; SIGNOFF FAIL, 2 M5 shorts (pending) | 023; 48d9dae |
 
 What is closed and what is open
 -------------------------------
@@ -62,11 +62,17 @@ SIGNOFF PASS for the partition (28 groups) and for the top (29 groups, `levels` 
 passed and failed on its bad input (run record 022).
 
 The `eco` revision's ECO was redone on the new routed partition, 29 cells
-added and none moved, and its own checks passed. Its two sign-off runs, the
-hand-off views of the new layouts and a release run of both revisions have
-not been run on this RTL, so no release follows 1.0 yet.
+added and none moved, and its own checks passed. Its partition run gave
+SIGNOFF PASS (29 groups). Its top run gave SIGNOFF FAIL on `routing` alone:
+two M5 shorts where the frozen top's net `net4095` runs over `u_band_l1`
+across metal that the partition's ECO routing added since 1.0 (run record
+023). That item stands in `signoff/pending`; the top's wires over the
+partitions are not yet rerouted against the eco abstract, and the whole
+run is to be repeated. The base revision's hand-off views were rebuilt from
+the new layouts; the eco revision's were not, and no release run has been
+made on this RTL, so no release follows 1.0 yet.
 
-`signoff/pending` is empty; no check is waived.
+`signoff/pending` holds that one row; no check is waived.
 
 What stays open without a pending row, since no limit misses:
 
@@ -82,6 +88,12 @@ What stays open without a pending row, since no limit misses:
   uncaught, and the top's draw 1 control mutant. Run records 006, 009 and 014 say,
   for the kinds seen before, what each changes and why the testbench does
   not see it; run record 022 lists the draw's survivors in the new logic.
+  Survivor 102 (103 in the eco draw), a band register read taken as a
+  channel command, cannot be seen at the top, which sends one read at a
+  time; the partition's window check now catches it at bb_band's ports
+  (run record 023), but the sign-off command runs mutants only against the
+  top-level bench, so it still counts as a survivor there. Survivor 31
+  delays a lane's request by one cycle and has no test.
 - The testbench's runs: 11 in the base revision and 12 in the eco one, the
   most the sign-off command allows.
 - The same-generation restart test times its restarts from a latency of 43
@@ -153,8 +165,8 @@ the ECO's own checks and writes the hand-off views of both revisions.
 | `make check-cells-LEVEL` | SLVT share and utilization of a routed level |
 | `make LEVEL-scan-shift` | every scan chain of a level traced and flushed in simulation |
 | `make LEVEL-reset-x` | four-state simulation of a level's RTL: no control output unknown after reset |
-| `make bb_band-window` | simulation of the partition's RTL from its ports: every refill of a half that the code window does not expect is counted in `REFILLS_DROPPED` |
-| `make test-bb-band-window` | the window check on a lane that takes a repeated refill as a duplicate whatever its half, where it must fail |
+| `make bb_band-window` | simulation of the partition's RTL from its ports: every refill of a half that the code window does not expect is counted in `REFILLS_DROPPED`, and two reads sent back to back while the dump link is held both answer |
+| `make test-bb-band-window` | the window check on a lane that takes a repeated refill as a duplicate whatever its half, and on a command unit that passes a read to the sequencer as a channel command, where it must fail |
 | `make flat-timing` | both levels' routed netlists and parasitics timed flat at SS and FF, and the clock at the registers of paths across a partition's edge |
 | `make test-...` | each own check on its bad input from `tests/cases/`, where it must fail |
 | `make bb_band-equiv` | equivalence of the placed partition with the RTL |
