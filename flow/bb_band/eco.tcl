@@ -301,9 +301,7 @@ if {[llength $missed]} {
   error "timing after the change misses at [join $missed {, }]"
 }
 
-drt::check_drc -output_file $results/reports/eco_drc.rpt
-set drc [route_violations $results/reports/eco_drc.rpt]
-puts "violations: $drc"
+set drc [check_routes $results/reports/eco_drc.rpt]
 if {$drc > 0} {
   error "$drc routing violations after the change"
 }
@@ -311,13 +309,7 @@ if {$drc > 0} {
 # changes against the base
 # fillers are left out, since the final step fills every gap anew
 lassign [cell_changes $base_cells] counts lines
-set wires [wire_signatures]
-set changed_nets {}
-foreach name [lsort -unique [concat [dict keys $base_wires] [dict keys $wires]]] {
-  if {![dict exists $base_wires $name] || ![dict exists $wires $name] || [dict get $base_wires $name] ne [dict get $wires $name]} {
-    lappend changed_nets $name
-  }
-}
+set changed_nets [rerouted_nets $base_wires]
 set frozen [expr {[frozen_shapes] eq $base_shapes ? "unchanged" : "changed"}]
 set summary [format "cells added %d, removed %d, resized %d, moved %d; nets rerouted %d (%d taken up by the change)" \
   {*}[dict values $counts] [llength $changed_nets] [llength [lsort -unique $rerouted]]]
