@@ -587,14 +587,11 @@ HANDOFF_MODES := func shift
 ECO_DIR ?= build/eco
 corner_name = $(subst ss,SS,$(subst tt,TT,$(subst ff,FF,$(1))))
 
-# the partition of each revision: its folder and routed database, and the top's
-# routed database and GDS
+# the partition of each revision: its folder and routed database, and the top's GDS
 HANDOFF_BAND_base := build/bb_band
 HANDOFF_BAND_eco := $(ECO_DIR)/bb_band
 HANDOFF_BAND_DB_base := build/bb_band/11_final.odb
 HANDOFF_BAND_DB_eco := $(ECO_DIR)/bb_band/11_final.odb
-HANDOFF_TOP_DB_base := build/isfahan_bb/11_final.odb
-HANDOFF_TOP_DB_eco := $(ECO_DIR)/isfahan_bb/11_final.odb
 HANDOFF_TOP_GDS_base := build/isfahan_bb/final.gds
 HANDOFF_TOP_GDS_eco := $(ECO_DIR)/isfahan_bb/final.gds
 
@@ -660,19 +657,19 @@ $(HANDOFF_DIR)/$(1)/isfahan_bb/isfahan_bb.v: build/isfahan_bb/final.v
 	$$(handoff_copy)
 
 $(HANDOFF_DIR)/$(1)/isfahan_bb/isfahan_bb_%.spef $(HANDOFF_DIR)/$(1)/isfahan_bb/isfahan_bb_%.lib: \
-  $(HANDOFF_TOP_DB_$(1)) $(HANDOFF_BAND_$(1))/bb_band.lef $(HANDOFF_BAND_$(1))/bb_band_%.lib \
+  build/isfahan_bb/11_final.odb $(HANDOFF_BAND_$(1))/bb_band.lef $(HANDOFF_BAND_$(1))/bb_band_%.lib \
   $(HANDOFF_DIR)/work/isfahan_bb_view.sdc flow/handoff.tcl $$(FLOW_isfahan_bb)
 	$$(call handoff_step,$(1),isfahan_bb,$$*,$$(call handoff_session,$(1),isfahan_bb,$$<,$$(call corner_name,$$*),corner,\
 	  TIMING_VIEW=1 HANDOFF_SDC=$(HANDOFF_DIR)/work/isfahan_bb_view.sdc))
 
 $(HANDOFF_DIR)/$(1)/isfahan_bb/isfahan_bb_func.sdc $(HANDOFF_DIR)/$(1)/isfahan_bb/isfahan_bb_power.v \
-  $(HANDOFF_DIR)/$(1)/isfahan_bb/isfahan_bb.lef &: $(HANDOFF_TOP_DB_$(1)) \
+  $(HANDOFF_DIR)/$(1)/isfahan_bb/isfahan_bb.lef &: build/isfahan_bb/11_final.odb \
   $(HANDOFF_DIR)/$(1)/isfahan_bb/isfahan_bb_ss.spef $(HANDOFF_BAND_$(1))/bb_band.lef $(HANDOFF_BAND_$(1))/bb_band_ss.lib \
   flow/handoff.tcl $$(FLOW_isfahan_bb)
 	$$(call handoff_step,$(1),isfahan_bb,func,$$(call handoff_session,$(1),isfahan_bb,$$<,SS,mode,\
 	  MODE=func HANDOFF_SDC=constraints/isfahan_bb/func.sdc))
 
-$(HANDOFF_DIR)/$(1)/isfahan_bb/isfahan_bb_shift.sdc: $(HANDOFF_TOP_DB_$(1)) \
+$(HANDOFF_DIR)/$(1)/isfahan_bb/isfahan_bb_shift.sdc: build/isfahan_bb/11_final.odb \
   $(HANDOFF_DIR)/$(1)/isfahan_bb/isfahan_bb_ss.spef $(HANDOFF_BAND_$(1))/bb_band.lef $(HANDOFF_BAND_$(1))/bb_band_ss.lib \
   flow/handoff.tcl $$(FLOW_isfahan_bb) constraints/isfahan_bb/shift.sdc
 	$$(call handoff_step,$(1),isfahan_bb,shift,$$(call handoff_session,$(1),isfahan_bb,$$<,SS,mode,\
@@ -722,12 +719,12 @@ check-layout: test-eco-delta
 # base's own final and view steps then fill it and write its netlist,
 # abstract and timing views. They run in build/eco/root, where build/bb_band
 # is the eco revision's folder, so that both revisions take exactly the same
-# steps. The top keeps its cells and takes the partition's new GDS and views;
-# only its wires that cross the new abstract are routed again.
+# steps. The top stays as it is and takes the partition's new GDS and views.
 ECO_BAND := $(ECO_DIR)/bb_band
 ECO_ROOT := $(ECO_DIR)/root
 ECO_BAND_VIEWS := $(foreach corner,ss tt ff,$(ECO_BAND)/bb_band_$(corner).lib)
-eco_stage = ECO_NETLIST=$(ECO_BAND)/1_synth.v ECO_RESULTS=$(1) $(call layout,bb_band,flow/bb_band/eco.tcl)
+ECO_KEEPOUT := $(ECO_BAND)/keepout.txt
+eco_stage = ECO_NETLIST=$(ECO_BAND)/1_synth.v ECO_KEEPOUT=$(ECO_KEEPOUT) ECO_RESULTS=$(1) $(call layout,bb_band,flow/bb_band/eco.tcl)
 eco_base_step = (cd $(ECO_ROOT) && $(2) $(call layout,bb_band,$(1)))
 
 $(ECO_ROOT)/build/bb_band:
@@ -736,8 +733,24 @@ $(ECO_ROOT)/build/bb_band:
 	ln -sfn $(CURDIR)/constraints $(ECO_ROOT)/constraints
 	ln -sfn $(CURDIR)/$(ECO_BAND) $@
 
-$(ECO_BAND)/10_eco.inputs: FORCE build/bb_band/11_final.odb $(ECO_BAND)/1_synth.v flow/bb_band/eco.tcl flow/lib/eco.tcl \
-  $(EXTRACT_FLOW) $(FLOW_bb_band) tools/tools.mk
+# the frozen top's wires over the partition, in its frame, and the blockages
+# around them that keep the change's wires from closing the abstract over
+# them. The growth is the abstract writer's default, which flow/abstract.tcl
+# keeps.
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+build/isfahan_bb/over_band.inputs: FORCE build/isfahan_bb/11_final.odb flow/isfahan_bb/over_band.tcl flow/bb_band/setup.tcl \
+  $(FLOW_isfahan_bb) tools/tools.mk
+	$(call stamp,$(THREADS))
+build/isfahan_bb/over_band.txt: build/isfahan_bb/over_band.inputs
+	$(call run_stage,isfahan_bb,11_over_band,$(call layout,isfahan_bb,flow/isfahan_bb/over_band.tcl))
+$(ECO_BAND)/keepout.inputs: FORCE build/isfahan_bb/over_band.txt build/bb_band/bb_band.lef scripts/band_keepout.py
+	$(call stamp,$(KLAYOUT_PYTHON))
+$(ECO_KEEPOUT): $(ECO_BAND)/keepout.inputs
+	$(call run_stage,eco/bb_band,10_keepout,$(KLAYOUT_PYTHON) scripts/band_keepout.py --wires build/isfahan_bb/over_band.txt \
+	  --abstract build/bb_band/bb_band.lef --tech-lef $(firstword $(KIT_LEFS)) --bloat-factor 10 --out $@)
+
+$(ECO_BAND)/10_eco.inputs: FORCE build/bb_band/11_final.odb $(ECO_BAND)/1_synth.v $(ECO_KEEPOUT) flow/bb_band/eco.tcl \
+  flow/lib/eco.tcl $(EXTRACT_FLOW) $(FLOW_bb_band) tools/tools.mk
 	$(call stamp,$(THREADS))
 $(ECO_BAND)/10_route.odb $(ECO_BAND)/equiv.v &: $(ECO_BAND)/10_eco.inputs
 	$(call run_stage,eco/bb_band,10_eco,$(call eco_stage,$(ECO_BAND)))
@@ -761,54 +774,27 @@ $(ECO_BAND)/final.gds: $(ECO_BAND)/11_final.odb flow/gds.py
 	  -rd lefs="$(GDS_LEFS_bb_band)" -rd layout_def=$(ECO_BAND)/11_final.def -rd cell_gds="$(GDS_CELLS_bb_band)" \
 	  -rd top=bb_band -rd allow_empty='$(GDS_ALLOW_EMPTY)' -rd blocks='' -rd out=$@ -r flow/gds.py)
 
-# the frozen top around the ECO partition
-# The top's cells, netlist and clock tree are the base's. It takes the ECO
-# partition's abstract, routes again only the nets that cross its new
-# blockages, and is timed on its extracted wires with the ECO views; its GDS
-# holds the ECO partition.
+# the frozen top's own layout with the partition's ECO GDS and abstract
 ECO_TOP := $(ECO_DIR)/isfahan_bb
 ECO_TOP_LEFS = $(filter-out $(BAND_LEF),$(GDS_LEFS_isfahan_bb)) $(ECO_BAND)/bb_band.lef
 ECO_TOP_CELLS = $(filter-out $(BAND_GDS),$(GDS_CELLS_isfahan_bb)) $(ECO_BAND)/final.gds
-$(ECO_TOP)/11_final.inputs: FORCE build/isfahan_bb/11_final.odb $(ECO_BAND)/bb_band.lef $(ECO_BAND_VIEWS) \
-  flow/isfahan_bb/eco.tcl flow/lib/eco.tcl $(EXTRACT_FLOW) $(FLOW_isfahan_bb) tools/tools.mk
-	$(call stamp,$(THREADS))
-$(ECO_TOP)/11_final.odb $(ECO_TOP)/11_final.def $(ECO_TOP)/reports/eco_setup_slow.rpt &: $(ECO_TOP)/11_final.inputs
-	$(call run_stage,eco/isfahan_bb,11_final,BAND_LEF=$(ECO_BAND)/bb_band.lef BAND_LIB=$(ECO_BAND)/bb_band_ss.lib \
-	  ECO_RESULTS=$(ECO_TOP) $(call layout,isfahan_bb,flow/isfahan_bb/eco.tcl))
-
-$(ECO_TOP)/final.gds: $(ECO_TOP)/11_final.def $(ECO_BAND)/bb_band.lef $(ECO_BAND)/final.gds flow/gds.py
+$(ECO_TOP)/final.gds: build/isfahan_bb/11_final.odb $(ECO_BAND)/bb_band.lef $(ECO_BAND)/final.gds flow/gds.py
 	$(call run_stage,eco/isfahan_bb,12_gds,klayout -zz -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt \
-	  -rd lefs="$(ECO_TOP_LEFS)" -rd layout_def=$(ECO_TOP)/11_final.def -rd cell_gds="$(ECO_TOP_CELLS)" \
+	  -rd lefs="$(ECO_TOP_LEFS)" -rd layout_def=build/isfahan_bb/11_final.def -rd cell_gds="$(ECO_TOP_CELLS)" \
 	  -rd top=isfahan_bb -rd allow_empty='$(GDS_ALLOW_EMPTY)' -rd blocks='$(GDS_BLOCKS_isfahan_bb)' -rd out=$@ -r flow/gds.py)
 
-$(ECO_TOP)/11_final.png: $(ECO_TOP)/11_final.def flow/image.tcl scripts/small_png.py
-	$(call run_stage,eco/isfahan_bb,final_image,LEVEL=isfahan_bb BAND_LEF=$(ECO_BAND)/bb_band.lef IMAGE_DEF=$(ECO_TOP)/11_final.def \
-	  IMAGE_PNG=$(ECO_TOP)/11_final_full.png QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash flow/image.tcl)
-	python3 scripts/small_png.py $(ECO_TOP)/11_final_full.png $@ 1100
-
-# the eco top's reading of the router's check must name the net of a short
-# against a partition, and stop on a violation that names no net and on one
-# that it cannot read
-.PHONY: test-violation-nets
-test-violation-nets: build/isfahan_bb/11_final.odb flow/lib/eco.tcl scripts/violation_nets.tcl \
-  tests/cases/route_violation_named.rpt tests/cases/route_violation_no_net.rpt tests/cases/route_violation_unread.rpt
-	@mkdir -p $(ECO_TOP)/tests
-	@VIOLATION_DB=$< VIOLATION_REPORT=tests/cases/route_violation_named.rpt $(call pnr_run,scripts/violation_nets.tcl) \
-	  > $(ECO_TOP)/tests/named.log 2>&1 || { tail -n 5 $(ECO_TOP)/tests/named.log; exit 1; }
-	@grep -x "nets: net4095" $(ECO_TOP)/tests/named.log
-	@for case in no_net unread; do \
-	  if VIOLATION_DB=$< VIOLATION_REPORT=tests/cases/route_violation_$$case.rpt $(call pnr_run,scripts/violation_nets.tcl) \
-	    > $(ECO_TOP)/tests/$$case.log 2>&1; then echo "violation_nets passed route_violation_$$case.rpt"; exit 1; fi; \
-	  grep -E "names no net of the block|2 violations, 1 read" $(ECO_TOP)/tests/$$case.log || exit 1; \
-	done
-	@echo "violation_nets named the short's net, and stopped on a violation without a net and on an unread one, as it must"
+# the top's timing with the ECO partition's views
+$(ECO_TOP)/reports/eco_setup_slow.rpt: build/isfahan_bb/11_final.odb $(ECO_BAND)/bb_band.lef $(ECO_BAND_VIEWS) flow/isfahan_bb/eco.tcl \
+  $(EXTRACT_FLOW) $(FLOW_isfahan_bb)
+	$(call run_stage,eco/isfahan_bb,11_timing,BAND_LEF=$(ECO_BAND)/bb_band.lef BAND_LIB=$(ECO_BAND)/bb_band_ss.lib \
+	  ECO_RESULTS=$(ECO_TOP) $(call layout,isfahan_bb,flow/isfahan_bb/eco.tcl))
 
 .PHONY: bb_band-eco bb_band-eco-abstract isfahan_bb-eco bb_band-eco-equiv bb_band-eco-scan-shift
 bb_band-eco: $(ECO_BAND)/11_final.odb $(ECO_BAND)/final.gds
 	@head -n 1 $(ECO_BAND)/reports/eco_changes.rpt
 	@cat $(ECO_BAND)/reports/summary.txt
 bb_band-eco-abstract: $(ECO_BAND)/bb_band.lef $(ECO_BAND_VIEWS)
-isfahan_bb-eco: $(ECO_TOP)/final.gds $(ECO_TOP)/reports/eco_setup_slow.rpt $(ECO_TOP)/11_final.png
+isfahan_bb-eco: $(ECO_TOP)/final.gds $(ECO_TOP)/reports/eco_setup_slow.rpt
 
 # equivalence of the ECO netlist with the patched RTL, as for the base, with
 # the patched synthesis's stages as hints
@@ -869,11 +855,11 @@ test-bb_band-eco-scan-shift: $(ECO_BAND)/final.v $(ECO_SCAN_LOG) build/bb_band/l
 signoff-bb_band-eco: signoff-isfahan_bb eco-sources $(ECO_BAND)/11_final.odb $(ECO_BAND)/final.gds
 	$(SIGNOFF) run signoff/bb_band_eco.toml $(SIGNOFF_ARGS)
 
-signoff-isfahan_bb-eco: signoff-bb_band-eco $(ECO_TOP)/final.gds $(ECO_TOP)/11_final.png $(ECO_BAND)/bb_band.lef $(ECO_BAND_VIEWS)
+signoff-isfahan_bb-eco: signoff-bb_band-eco $(ECO_TOP)/final.gds $(ECO_BAND)/bb_band.lef $(ECO_BAND_VIEWS)
 	$(SIGNOFF) run signoff/isfahan_bb_eco.toml $(SIGNOFF_ARGS)
 
 signoff-eco: signoff-isfahan_bb-eco
 	$(MAKE) --no-print-directory -k bb_band-eco-equiv bb_band-eco-scan-shift bb_band-eco-reset-x \
-	  test-bb_band-eco test-bb_band-eco-scan-shift test-eco-sources test-eco-bench test-violation-nets handoff
+	  test-bb_band-eco test-bb_band-eco-scan-shift test-eco-sources test-eco-bench handoff
 
 signoff: signoff-eco

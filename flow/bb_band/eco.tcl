@@ -20,6 +20,31 @@ set base_shapes [frozen_shapes]
 set base_cells [cell_places]
 set base_wires [wire_signatures]
 
+# the frozen top's wires over the partition
+# The top routes over the partition through the gaps of its abstract. Around
+# each of its wires, the places where a new wire would close such a gap are
+# blockages while the change is routed, and are taken off before the stage is
+# saved, so that the abstract does not carry them.
+set keepouts {}
+set channel [open $::env(ECO_KEEPOUT)]
+foreach line [split [read $channel] "\n"] {
+  if {$line eq "" || [string match "#*" $line]} continue
+  if {[llength $line] != 5 || [llength [lsearch -all -not -regexp [lrange $line 1 end] {^[0-9]+$}]]} {
+    error "$::env(ECO_KEEPOUT): unparsed line: $line"
+  }
+  lassign $line name x0 y0 x1 y1
+  set layer [[$db getTech] findLayer $name]
+  if {$layer eq "NULL"} {
+    error "$::env(ECO_KEEPOUT): no layer $name"
+  }
+  lappend keepouts [odb::dbObstruction_create $block $layer $x0 $y0 $x1 $y1]
+}
+close $channel
+if {[llength $keepouts] == 0} {
+  error "$::env(ECO_KEEPOUT) holds no blockage"
+}
+puts "blockages around the top's wires: [llength $keepouts]"
+
 remove_fillers
 global_route -start_incremental
 
@@ -328,6 +353,9 @@ if {$frozen ne "unchanged"} {
 check_change_limits $counts $max_added $max_moved
 
 # the routed stage's name lets the base's final and view steps run on it
+foreach keepout $keepouts {
+  odb::dbObstruction_destroy $keepout
+}
 save_stage 10_route
 record_stage 10_eco 0 $drc
 

@@ -370,38 +370,6 @@ proc check_routes {report} {
   return $count
 }
 
-# the nets that a report of the router's check names. A violation that
-# names no net of the block cannot be mended by routing and stops the caller,
-# as does a report whose violations are not all read.
-proc violation_nets {report} {
-  set channel [open $report]
-  set text [read $channel]
-  close $channel
-  set nets {}
-  set count 0
-  foreach line [split $text "\n"] {
-    if {![regexp {^\s*srcs:\s*(.*)$} $line -> sources]} continue
-    incr count
-    set named 0
-    foreach source $sources {
-      if {[string match inst:* $source] || [string match PIN/* $source] || [string match obs:* $source]} continue
-      set net [string map {net: ""} $source]
-      if {[[ord::get_db_block] findNet $net] eq "NULL"} {
-        error "$report: $source is no net of the block"
-      }
-      lappend nets $net
-      set named 1
-    }
-    if {!$named} {
-      error "$report: a violation names no net of the block: $line"
-    }
-  }
-  if {$count != [route_violations $report]} {
-    error "$report: [route_violations $report] violations, $count read"
-  }
-  lsort -unique $nets
-}
-
 # the nets whose wires differ from the base's signatures, or that only one
 # side has
 proc rerouted_nets {base} {
