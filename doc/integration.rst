@@ -320,6 +320,17 @@ ECO stage. The top is frozen for the ECO, so its netlist, SPEF and SDC are
 the same in both revisions, while its GDS, abstract and timing model in
 ``eco`` are made with the ECO partition's layout and views.
 
+The top routes over the partitions through the gaps of their abstract, on
+M2 to M5, and keeps those wires in ``eco``. The abstract writer merges a
+layer's shapes that lie closer than twice its growth of ten pitches, so a
+new partition wire near such a gap can close it over a top wire. The ECO
+stage therefore routes with blockages around the top's wires, within that
+reach and outside the base abstract's shapes, and sign-off's routing check
+of the ``eco`` top finds no short against the ``eco`` abstract (run record
+"The eco abstract kept clear of the frozen top"). Any later ECO of the
+partition must keep the same blockages, which ``make`` derives from the
+top's routed layout.
+
 Each corner's SPEF, and the top's timing model at that corner, is written in
 a layout session of its own with only that corner's Liberty loaded. The kit
 has one set of extraction rules, so the three SPEF files describe the same

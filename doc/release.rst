@@ -83,13 +83,12 @@ the RTL after it and tested by the testbench or the partition's window check
   L2 codes, can give a code-starved dump.
 - ``host_out`` can leave gaps of 1 to 8 cycles inside a packet.
 
-The RTL with these mends is signed off in three of the four configurations:
-the base revision at both levels and the eco revision's partition gave
-SIGNOFF PASS. The eco revision's top failed ``routing`` alone, with two M5
-shorts where a top wire crosses metal that the partition's redone ECO added
-(run record "Eco revision judged on the new layouts, read check at the
-partition"). No release follows 1.0 until that item is closed, the eco
-revision's hand-off views are rebuilt and a release run passes.
+The RTL with these mends is signed off in all four configurations: the base
+revision at both levels (run record "Five faults of release 1.0 mended, base
+revision signed off") and the eco revision at both levels (run record "The
+eco abstract kept clear of the frozen top"), where the partition's ECO now
+routes around the frozen top's wires over the partition. No release follows
+1.0 until a release run with ``--release`` passes.
 
 Open in 1.0
 -----------

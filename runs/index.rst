@@ -412,6 +412,26 @@ the die. Commit is the one whose files reproduce the run; runs marked
      - 0
      - 131,478
      - 753c8a4
+   * - :doc:`024-eco-abstract`
+     - bb_band (eco)
+     - GDS, SIGNOFF PASS; 29 cells added, 0 moved, around the top's wires
+     - +40.1
+     - 0
+     - +6.7
+     - 0
+     - 0
+     - 14,151
+     - 2b12d8c
+   * - :doc:`024-eco-abstract`
+     - isfahan_bb (eco)
+     - GDS, SIGNOFF PASS; frozen, 0 changes
+     - +73.2
+     - 0
+     - +4.4
+     - 0
+     - 0
+     - 131,478
+     - 2b12d8c
 
 Records without layout figures: :doc:`004-bench` (the testbench against the
 RTL, and the faults it found), :doc:`006-mutants` (mutant runs at both

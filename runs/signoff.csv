@@ -36,11 +36,11 @@ bb_band-eco,excepted_endpoints,0
 bb_band-eco,exceptions,2
 bb_band-eco,hold_slack_ns,0.006745
 bb_band-eco,period_ns,0.9775
-bb_band-eco,power_mw,29.136
+bb_band-eco,power_mw,29.1359
 bb_band-eco,setup_slack_ns,0.040144
 bb_band-eco,synth_cells,29167
 bb_band-eco,timed_endpoints,38018
-bb_band-eco,wire_length_um,214189
+bb_band-eco,wire_length_um,214188
 isfahan_bb-base,bench_aligned_dumps,384
 isfahan_bb-base,bench_code_dropped,131
 isfahan_bb-base,bench_code_dropped_after_burst,131

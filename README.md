@@ -48,7 +48,7 @@ record in `runs/` and the commit that reproduces it.
 | Sustained channels per lane | at least 16 | | 192 / (4 x 3) = 16 | 022; 8ec93c7 |
 | Testbench runs, time together | at most 12, under 40 s | | 11 runs (12 in the eco revision); 25.5 s in the partition's run, 33.6 s in the top's | 022; 8ec93c7 |
 | Flat timing at SS and FF (own check) | slack >= 0 | +40.1 ps setup at SS, +4.5 ps hold at FF, between registers of both levels timed flat | | 022; 8ec93c7 |
-| Eco revision: cells added, moved | at most 150, 400 | 29, 0; SIGNOFF PASS | frozen; SIGNOFF FAIL, 2 M5 shorts (pending) | 023; 48d9dae |
+| Eco revision: cells added, moved | at most 150, 400 | 29, 0; SIGNOFF PASS | frozen, 0 changes; SIGNOFF PASS | 024; 2b12d8c |
 
 What is closed and what is open
 -------------------------------
@@ -62,17 +62,26 @@ SIGNOFF PASS for the partition (28 groups) and for the top (29 groups, `levels` 
 passed and failed on its bad input (run record 022).
 
 The `eco` revision's ECO was redone on the new routed partition, 29 cells
-added and none moved, and its own checks passed. Its partition run gave
-SIGNOFF PASS (29 groups). Its top run gave SIGNOFF FAIL on `routing` alone:
-two M5 shorts where the frozen top's net `net4095` runs over `u_band_l1`
-across metal that the partition's ECO routing added since 1.0 (run record
-023). That item stands in `signoff/pending`; the top's wires over the
-partitions are not yet rerouted against the eco abstract, and the whole
-run is to be repeated. The base revision's hand-off views were rebuilt from
-the new layouts; the eco revision's were not, and no release run has been
-made on this RTL, so no release follows 1.0 yet.
+added and none moved, and its own checks passed in run record 023. They were
+not run again after the blockages below, which change only wires; the ECO's
+netlist is byte for byte the one written without them. The top is frozen around
+it, wires too. The top routes over the partitions through the gaps of their
+abstract, and the abstract writer merges shapes closer than twice its
+growth, so the ECO stage routes with blockages around the top's wires where
+a new wire would close such a gap (run record 024). On the layouts of commit
+`2b12d8c` the partition run gave SIGNOFF PASS (29 groups) and the top run
+SIGNOFF PASS (30 groups, `levels` on the partition's passing report).
+The hand-off views of both revisions were rebuilt from these layouts, but for the ECO delta report, which compares the partition's base
+and eco sign-off reports, and the base partition was not judged again on
+this build. No release run with `--release` has been made on this
+RTL, so no release follows 1.0 yet.
 
-`signoff/pending` holds that one row; no check is waived.
+The top's wires were first mended by routing `net4095` again at the top
+against the eco abstract. That metal change is no longer used; it runs at
+commit `5d789e6`, and `flow/retired/isfahan_bb_eco_reroute.tcl` keeps its
+script outside the build.
+
+`signoff/pending` is empty; no check is waived.
 
 What stays open without a pending row, since no limit misses:
 
@@ -181,7 +190,7 @@ Layout of the repository
 | `rtl/` | RTL: `band/`, `top/`, `common/` wrappers, `macros/` simulation models |
 | `model/`, `tb/` | reference model and top-level testbench |
 | `constraints/` | SDC per level and mode |
-| `flow/` | layout scripts per stage and per level |
+| `flow/` | layout scripts per stage and per level; `retired/` holds a metal change that the layout no longer uses |
 | `signoff/` | sign-off configurations of both revisions, locked limits and open items |
 | `eco/` | the `eco` revision's patches to the RTL, the reference model and the testbench |
 | `runs/` | run table and records with pictures |
