@@ -1142,7 +1142,10 @@ for the band's previous start's requests to leave on the dump link. This is
 far inside the 2,560 cycles between two loads of a channel, on which the window rules of `Code window and refills`_ rely. The wait is not
 seen at the ports. ``+test=refills`` starts every channel at once, checks
 every dump against the model and reports ``CODE_SERVED`` and
-``CODE_DROPPED``.
+``CODE_DROPPED``. It ends with 128 starts that overflow the queues, each
+with its late tap in an odd half, and checks that the second loads, which
+ask again for the halves whose requests were dropped, lose none of their
+requests: ``CODE_DROPPED`` must not move while they are served.
 
 The run tags bound how soon a channel may be restarted. A request or refill of
 a run is gone at most about 930 cycles after the host's next ``CHAN_START``

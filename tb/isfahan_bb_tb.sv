@@ -736,7 +736,15 @@ module isfahan_bb_tb;
   // starts are paced so that their refill requests and the running channels' fit the code server
   int start_spacing;
 
-  task automatic queue_start(int band, int channel, setup_t s, int delay = -1);
+  // A held start's CHAN_START waits in held_starts, behind its LFSR_WRITE, until release_starts.
+  typedef struct {
+    int band;
+    int channel;
+    bit [63:0] words [4];
+  } held_start_t;
+  held_start_t held_starts [$];
+
+  task automatic queue_start(int band, int channel, setup_t s, int delay = -1, bit hold = 0);
     profile_t p;
     int generation;
     bit [63:0] word;
@@ -761,10 +769,25 @@ module isfahan_bb_tb;
       delay = start_spacing > 6 ? start_spacing - 6 : 0;
     host_push(header(TYPE_LFSR_WRITE, 1, 0, 0, 0, 46'(band * 64 + channel)), delay, ENTRY_LFSR, band, channel);
     host_push(word);
+    if (hold) begin
+      held_starts.push_back('{band, channel, '{header(TYPE_CHAN_START, 3, band, channel, generation), words[0],
+                                               words[1], words[2]}});
+      return;
+    end
     host_push(header(TYPE_CHAN_START, 3, band, channel, generation), 0, ENTRY_START, band, channel);
     host_push(words[0]);
     host_push(words[1]);
     host_push(words[2]);
+  endtask
+
+  task automatic release_starts();
+    held_start_t h;
+    while (held_starts.size() != 0) begin
+      h = held_starts.pop_front();
+      host_push(h.words[0], 0, ENTRY_START, h.band, h.channel);
+      for (int i = 1; i < 4; i++)
+        host_push(h.words[i]);
+    end
   endtask
 
   task automatic queue_stop(int band, int channel);

@@ -258,6 +258,89 @@
                          channel), run.text());
   endtask
 
+  // The lane 0 and lane 1 channels of every slot of every band are started, the lane 0 ones first, with
+  // all LFSR_WRITEs ahead of the CHAN_STARTs, so that the starts' requests overflow the queues at the
+  // code server. Each starts with its late tap in the last half (odd). A start whose late request is
+  // dropped leaves its window without the late half, and the next half too, which the server drops for
+  // its parity if it gets in. Its second load asks for both halves again: the late tap's half first, so
+  // that the server, still at that half, serves both (see Code window and refills in the specification).
+  // The repeats, at most four requests a slot and band, meet queues with room, so none of them may be
+  // dropped: CODE_DROPPED must not move from the time the starts' requests have gone until every started
+  // channel has had two more loads. Every other channel is stopped first, and the new ones run at 0.12
+  // chips a sample from the start of a half, so that no crossing asks for a refill while the queues are
+  // full. They are stopped at the end.
+  localparam int RATE_SLOW = 32'h1EB8_51EC;
+
+  function automatic setup_t repeat_setup(int band, int channel);
+    setup_t s;
+    s = refill_setup(band, channel);
+    s.start_half = 3;
+    s.chip = 32 * 3 + 1 + ($urandom % 4);
+    s.code_rate = RATE_SLOW;
+    return s;
+  endfunction
+
+  task automatic repeated_requests();
+    bit [63:0] dropped_start;
+    bit [63:0] dropped_before;
+    bit [63:0] dropped_after;
+    int begun;
+    int late_begins;
+    int wait_least;
+    int wait_most;
+    int waited;
+    channel_run run;
+
+    for (int c = 0; c < channels; c++)
+      for (int b = 0; b < 4; b++)
+        queue_stop(b, c);
+    host_idle();
+    wait_cycles(400);
+    top_read(REG_CODE_DROPPED, dropped_start);
+    for (int lane = 0; lane < 2; lane++)
+      for (int slot = 0; slot < 16; slot++)
+        for (int b = 0; b < 4; b++)
+          queue_start(b, lanes * slot + lane, repeat_setup(b, lanes * slot + lane), 0, 1);
+    release_starts();
+    host_idle();
+    wait_cycles(400);
+    top_read(REG_CODE_DROPPED, dropped_before);
+    run_samples(4 * 128);
+    top_read(REG_CODE_DROPPED, dropped_after);
+    run_samples(128);
+    begun = 0;
+    late_begins = 0;
+    wait_least = 1 << 30;
+    wait_most = -(1 << 30);
+    for (int b = 0; b < 4; b++)
+      for (int slot = 0; slot < 16; slot++) begin
+        run = sb.current[b][lanes * slot + 1];
+        if (!run.begun)
+          continue;
+        begun++;
+        waited = run.first_index - run.start_count;
+        if (waited < wait_least)
+          wait_least = waited;
+        if (waited > wait_most)
+          wait_most = waited;
+        if (waited > 128)
+          late_begins++;
+      end
+    $display("bench: %0d requests of the starts dropped; %0d of %0d lane 1 starts began, %0d to %0d samples after them, %0d more than a batch after them; %0d repeated requests dropped",
+             dropped_before - dropped_start, begun, 4 * 16, wait_least, wait_most, late_begins,
+             dropped_after - dropped_before);
+    if (dropped_before == dropped_start)
+      sb.error("no request of the starts was dropped, so no load asked for a half again");
+    if (dropped_after != dropped_before)
+      sb.error($sformatf("%0d requests that loads repeated were dropped at the code server",
+                         dropped_after - dropped_before));
+    for (int lane = 0; lane < 2; lane++)
+      for (int slot = 0; slot < 16; slot++)
+        for (int b = 0; b < 4; b++)
+          queue_stop(b, lanes * slot + lane);
+    host_idle();
+  endtask
+
   task automatic test_refills();
     int window_start [4];
     int window_end [4];
@@ -363,4 +446,9 @@
     // outcome depends on its phase to the batches and must not move.
     for (int b = 0; b < 4; b++)
       request_read_probe(b);
+
+    // loads that ask again after the starts' requests were dropped
+    start_streams();
+    repeated_requests();
+    final_checks();
   endtask

@@ -102,7 +102,11 @@ What stays open without a pending row, since no limit misses:
   time; the partition's window check now catches it at bb_band's ports
   (run record 023), but the sign-off command runs mutants only against the
   top-level bench, so it still counts as a survivor there. Survivor 31
-  delays a lane's request by one cycle and has no test.
+  holds a lane's odd request back a cycle, so that at a load that asks
+  for both halves again the two leave together and the next half can
+  reach the code server first; `+test=refills` now ends with such loads
+  and fails on a copy of the RTL with that change
+  (`tests/cases/bench_request_order.patch`, run record 025).
 - The testbench's runs: 11 in the base revision and 12 in the eco one, the
   most the sign-off command allows.
 - The same-generation restart test times its restarts from a latency of 43
