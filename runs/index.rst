@@ -439,5 +439,6 @@ levels), :doc:`009-bench` (the testbench's run time and the checks of review
 cases R13 and R14), :doc:`013-sizes` (cells by unit and the top's growth in
 layout), :doc:`014-eco-function` (the eco revision's patches and
 testbench), :doc:`011-drc` (the top's via spacing at the partitions' pin
-edges) and :doc:`018-eco-signoff` (the eco partition's whole run, SIGNOFF
-PASS).
+edges), :doc:`018-eco-signoff` (the eco partition's whole run, SIGNOFF
+PASS) and :doc:`025-request-order` (the refills run's check of repeated
+loads, which catches mutant 31).

@@ -93,20 +93,19 @@ What stays open without a pending row, since no limit misses:
   power, and are estimates; so are paths through the SRAMs at SS and FF.
 - The DRC deck samples windows: 36 of the partition's 150, 271 of the top's
   1,352. The partitions' pin edges were checked in full (run record 011).
-- The partition's draw leaves 3 of 30 mutants and 5 of 20 control mutants
-  uncaught, and the top's draw 1 control mutant. Run records 006, 009 and 014 say,
+- The partition's draw leaves 2 of 30 mutants and 5 of 20 control mutants
+  uncaught (the `mutants` group of `make check` on commit `fcb76a7`, run
+  record 025), and the top's draw 1 control mutant. Run records 006, 009 and 014 say,
   for the kinds seen before, what each changes and why the testbench does
   not see it; run record 022 lists the draw's survivors in the new logic.
   Survivor 102 (103 in the eco draw), a band register read taken as a
   channel command, cannot be seen at the top, which sends one read at a
   time; the partition's window check now catches it at bb_band's ports
   (run record 023), but the sign-off command runs mutants only against the
-  top-level bench, so it still counts as a survivor there. Survivor 31
-  holds a lane's odd request back a cycle, so that at a load that asks
-  for both halves again the two leave together and the next half can
-  reach the code server first; `+test=refills` now ends with such loads
-  and fails on a copy of the RTL with that change
-  (`tests/cases/bench_request_order.patch`, run record 025).
+  top-level bench, so it still counts as a survivor there. Mutant 31,
+  which holds a lane's odd request back a cycle, is now caught by
+  `+test=refills`, which ends with loads that ask for both halves again
+  (run record 025).
 - The testbench's runs: 11 in the base revision and 12 in the eco one, the
   most the sign-off command allows.
 - The same-generation restart test times its restarts from a latency of 43
