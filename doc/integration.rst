@@ -355,7 +355,12 @@ held at 0 in that mode, so the model holds no shift arcs, and shift is timed
 at the chip with the netlist, the SPEF and ``isfahan_bb_shift.sdc``. The
 model leaves out the exceptions between ``clk_core`` and ``clk_adc``, which
 bound paths inside the block only, and each port is timed against its own
-clock.
+clock. The session that writes it reports the top's slack from those same
+constraints, so its inputs switch with no slew: at FF it reads hold as
++0.9 ps on the path from ``sample1_data[21]`` into the sample FIFO, where
+sign-off, with the driving cell, reads +4.4 ps on the same path (the base
+layout of run record 022, read again by a session of the hand-off script
+with a report of the worst hold paths added).
 
 ``build/handoff/eco_delta.rst`` compares the ECO partition with the base one
 from the sign-off runs of both. It gives the cells added, removed, resized and
