@@ -432,6 +432,46 @@ the die. Commit is the one whose files reproduce the run; runs marked
      - 0
      - 131,478
      - 2b12d8c
+   * - :doc:`026-release`, clean checkout, release runs
+     - bb_band
+     - GDS, SIGNOFF PASS, release
+     - +40.1
+     - 0
+     - +6.7
+     - 0
+     - 0
+     - 14,151
+     - c9c24f4
+   * - :doc:`026-release`, clean checkout, release runs
+     - isfahan_bb
+     - GDS, SIGNOFF PASS, release
+     - +73.2
+     - 0
+     - +4.4
+     - 0
+     - 0
+     - 131,478
+     - c9c24f4
+   * - :doc:`026-release`, clean checkout, release runs
+     - bb_band (eco)
+     - GDS, SIGNOFF PASS, release; 29 cells added, 0 moved
+     - +40.1
+     - 0
+     - +6.7
+     - 0
+     - 0
+     - 14,151
+     - c9c24f4
+   * - :doc:`026-release`, clean checkout, release runs
+     - isfahan_bb (eco)
+     - GDS, SIGNOFF PASS, release; frozen, 0 changes
+     - +73.2
+     - 0
+     - +4.4
+     - 0
+     - 0
+     - 131,478
+     - c9c24f4
 
 Records without layout figures: :doc:`004-bench` (the testbench against the
 RTL, and the faults it found), :doc:`006-mutants` (mutant runs at both

@@ -44,7 +44,7 @@ record in `runs/` and the commit that reproduces it.
 | Channels between partitions | at most 12 um | | 11.66 um | 022; 8ec93c7 |
 | SLVT share (own check) | at most 35% | 6.8% routed | 2.6% routed | 022; 8ec93c7 |
 | Coverage, lines and branches | 90% | 99.8%, 98.4% | 99.6%, 98.6% | 022; 8ec93c7 |
-| Mutants caught (all, control) | 85%, 70% | 90%, 75% | 100%, 95% | 022; 8ec93c7 |
+| Mutants caught (all, control) | 85%, 70% | 90%, 75%; 93.3%, 75% with the check of run record 025 | 100%, 95% | 022; 8ec93c7; 025; fcb76a7 |
 | Sustained channels per lane | at least 16 | | 192 / (4 x 3) = 16 | 022; 8ec93c7 |
 | Testbench runs, time together | at most 12, under 40 s | | 11 runs (12 in the eco revision); 25.5 s in the partition's run, 33.6 s in the top's | 022; 8ec93c7 |
 | Flat timing at SS and FF (own check) | slack >= 0 | +40.1 ps setup at SS, +4.5 ps hold at FF, between registers of both levels timed flat | | 022; 8ec93c7 |
@@ -53,28 +53,28 @@ record in `runs/` and the commit that reproduces it.
 What is closed and what is open
 -------------------------------
 
-Release 1.0 is commit `de3feeb` (see the release note in
-[doc/release.rst](doc/release.rst), which lists the five faults found in it
-since). The RTL after it mends those faults, each with a test that fails on
-the RTL of 1.0, and the base revision is signed off again at both levels on
-the new layouts: `make own-checks` with `--record` on commit `8ec93c7` gave
-SIGNOFF PASS for the partition (28 groups) and for the top (29 groups, `levels` on the partition's passing report), and every own check
-passed and failed on its bad input (run record 022).
+Release 1.1 is commit `c9c24f4` (see the release note in
+[doc/release.rst](doc/release.rst)). It mends the five faults found in
+release 1.0 (commit `de3feeb`), each with a test that fails on the RTL of
+1.0. `make signoff` with `--release` on a clean checkout of `c9c24f4` gave
+SIGNOFF PASS in all four configurations, the base and `eco` revisions at
+both levels, with the locked limits compared and every figure of
+`runs/signoff.csv` unchanged; every own check passed and failed on its bad
+input, and `make handoff` built the views of both revisions, the ECO delta
+report included (run record 026). The layouts are those of run records 022
+(base) and 024 (the eco partition), byte for byte.
 
-The `eco` revision's ECO was redone on the new routed partition, 29 cells
-added and none moved, and its own checks passed in run record 023. They were
-not run again after the blockages below, which change only wires; the ECO's
-netlist is byte for byte the one written without them. The top is frozen around
-it, wires too. The top routes over the partitions through the gaps of their
-abstract, and the abstract writer merges shapes closer than twice its
-growth, so the ECO stage routes with blockages around the top's wires where
-a new wire would close such a gap (run record 024). On the layouts of commit
-`2b12d8c` the partition run gave SIGNOFF PASS (29 groups) and the top run
-SIGNOFF PASS (30 groups, `levels` on the partition's passing report).
-The hand-off views of both revisions were rebuilt from these layouts, but for the ECO delta report, which compares the partition's base
-and eco sign-off reports, and the base partition was not judged again on
-this build. No release run with `--release` has been made on this
-RTL, so no release follows 1.0 yet.
+The `eco` revision's ECO adds 29 cells and moves none, within the limits of
+150 and 400, and its own checks (equivalence, scan shift, four-state reset,
+cell limit) passed in the release run. The top is frozen around it, wires
+too. The top routes over the partitions through the gaps of their abstract,
+and the abstract writer merges shapes closer than twice its growth, so the
+ECO stage routes with blockages around the top's wires where a new wire
+would close such a gap (run record 024).
+
+After 1.1, commit `fcb76a7` adds to `+test=refills` a check of loads that
+ask again after a start's requests were dropped, which catches the
+partition's mutant 31 (run record 025).
 
 The top's wires were first mended by routing `net4095` again at the top
 against the eco abstract. That metal change is no longer used; it runs at
@@ -107,10 +107,16 @@ What stays open without a pending row, since no limit misses:
   `+test=refills`, which ends with loads that ask for both halves again
   (run record 025).
 - The testbench's runs: 11 in the base revision and 12 in the eco one, the
-  most the sign-off command allows.
+  most the sign-off command allows. Together they took 45 to 63 s in the
+  release runs (run record 026, on shared cores), against the 40 s asked
+  for.
 - The same-generation restart test times its restarts from a latency of 43
   cycles measured once, and no test makes the window flag a sample whose
   tail copy was not held (run record 022).
+- The check of repeated loads in `+test=refills` catches mutant 31 only
+  while some lane 1 start loses its late request, which depends on timing
+  that the ports do not show, and the request-read probes before it keep a
+  margin of about one cycle (run record 025).
 
 Closed since run record 008: the partition's gate-level runs, the top's DRC
 (the partition's cuts along its pin edge are in its abstract), its LVS and
