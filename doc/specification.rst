@@ -629,9 +629,10 @@ registers spread along the south strip and larger clusters left their slew
 over 60 ps.
 
 Sign-off measures a ``clk_core`` skew of 30.8 ps over the partition's
-registers, with a mean latency of 176 ps at SS, and 25.8 ps, with a mean latency of 359 ps, at the top. The
-skew at the port registers, against a limit of 48.9 ps, is 17.4 ps in the
-partition and 8.1 ps at the top (run record 022).
+registers, with a mean latency of 176 ps at SS, and 25.8 ps, with a mean
+latency of 359 ps, at the top (run record 026). The skew at the port
+registers, against a limit of 48.9 ps, is 17.4 ps in the partition and 8.1 ps
+at the top (run record 022).
 
 Resets
 ------
@@ -677,7 +678,10 @@ keeps its contents, while the LFSR words must be written again.
        ``RESET_NOTICE`` words, and the decoder discards ``host_in`` words
        until ``RESYNC``. Dumps still in the buffer are lost. The four sample-gap
        flags are set once both sides of each FIFO are out of reset, 66 cycles
-       before ``host_in_ready`` rises.
+       before ``host_in_ready`` rises. After a reset of both domains they are
+       set 66 cycles before ``host_in_ready`` rises or, if that is later, at
+       most 17 ``clk_adc`` cycles and 7 ``clk_core`` cycles after the first
+       ``clk_adc`` edge that samples ``rst_adc_n`` high.
      - Registers return to their reset values. The sweep clears the enable
        bits and the taps with ``cmd_ready`` low. No dump or request is sent
        until a channel is started. A ``sample_valid`` or ``epoch_tick`` at the

@@ -87,6 +87,20 @@ Top, base
     PASS  record       25 of 25 items passed
     SIGNOFF PASS isfahan_bb-base: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
+Clock figures
+-------------
+
+The ``clocks`` group's figures in ``build/signoff/bb_band-base/report.json``
+and ``build/signoff/isfahan_bb-base/report.json`` of this run, which the
+specification's Clocking section quotes; the latency equals the mean
+``clk_core`` arrival at SS that each ``port_skew/func/SS/clk_core`` item
+prints::
+
+    bb_band-base     "clock_latency_ns": 0.17568437149817295,
+                     "clock_skew_ns": 0.030753999999999976,
+    isfahan_bb-base  "clock_latency_ns": 0.3588812666400957,
+                     "clock_skew_ns": 0.025754,
+
 Partition, eco
 --------------
 
