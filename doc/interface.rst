@@ -786,10 +786,9 @@ sample FIFO. While either side of a FIFO is in reset the write side discards sam
 and the read side presents none. Once both sides are out of reset the band's
 sample-gap flag is set. After a core reset alone the four flags are set 66
 cycles before ``host_in_ready`` rises. After a reset of both domains they are
-set 66 cycles before ``host_in_ready`` rises or, if that is later, as it is
-when both resets are released together, at most 17 ``clk_adc`` cycles and 7
-``clk_core`` cycles after the first ``clk_adc`` edge that samples
-``rst_adc_n`` high.
+set 66 cycles before ``host_in_ready`` rises or, if that is later, at most 17
+``clk_adc`` cycles and 7 ``clk_core`` cycles after the first ``clk_adc`` edge
+that samples ``rst_adc_n`` high.
 
 Each reset must be sampled low at two consecutive rising edges of its own
 clock. ``host_in_ready`` falls after the second ``clk_core`` edge that samples
